@@ -1,0 +1,367 @@
+.. ===========================================================================
+.. spec.rst : DIKDIK-TFU specification
+.. ===========================================================================
+
+==========================
+DIKDIK-TFU specification
+==========================
+
+1. Design
+=========
+
+DIKDIK-TFU samples octahedral and dual-paraboloid environment maps stored as
+ETC2 and EAC blocks, for one shader core, in ASAP7 at 1.06 GHz. It is built as
+one hardened slice, ``tfu_slice``, placed eight times, and a top level,
+``tfu_top``, that holds the spine logic and places the slices. Each slice
+filters one bilinear footprint per cycle, so the unit filters eight
+footprints per cycle on hits. What is seen at the ports is given in the
+interface document (``doc/interface.rst``), which this document does not
+repeat.
+
+.. table:: Levels
+
+   ===========  =========  ==============================  ========================
+   level        copies     contents                        macros
+   ===========  =========  ==============================  ========================
+   tfu_slice    8          fold, tag array, decoder,       4 x fakeram7_64x256
+                           decoded-block cache, filter
+   tfu_top      1          request and result registers,   8 x tfu_slice
+                           fetch arbiter, return path,
+                           APB registers, MBIST control,
+                           load-return bus
+   ===========  =========  ==============================  ========================
+
+The sizing parameter ``TAG_ENTRIES`` of ``tfu_slice`` sets the tag entries per
+slice (16 to 32). Its default in the RTL is the value used, and it is never
+overridden at an instance. The decoded-block SRAMs keep 32 block slots
+whatever its value.
+
+2. Slice
+========
+
+2.1 Ports
+---------
+
+Every slice input is registered inside the slice and every slice output comes
+from a register, and the top does the same on its side, so every path between
+the top and a slice is flop to flop.
+
+.. table:: Ports of tfu_slice
+
+   ================  =====  =====  ============================================================
+   port              dir    width  function
+   ================  =====  =====  ============================================================
+   clk               in     1      core clock
+   rst_n             in     1      synchronous reset, active low, from a top register
+   sample_valid      in     1      a sample for this lane
+   sample_data       in     40     the sample (interface, section 2.2)
+   sample_credit     out    1      one sample buffer entry freed
+   result_valid      out    1      a filtered result
+   result_data       out    48     the result (interface, section 2.3)
+   result_credit     in     1      one result place in the top freed
+   map_config        in     64     map m in bits 8m+7 to 8m: FORMAT[7:5], TYPE[4], LOG2_SIZE[3:0]
+   invalidate        in     1      invalidate every tag entry
+   idle              out    1      no footprint, fetch or block in the slice
+   fetch_valid       out    1      block fetch request
+   fetch_slot        out    5      block slot of the fetch
+   fetch_key         out    22     block key of the fetch
+   return_valid      in     1      block return for this slice
+   return_slot       in     5      its slot
+   return_data       in     128    the 16 returned bytes
+   return_drop       out    1      a return was dropped (slot not pending)
+   bist_active       in     1      the SRAM test mux selects the MBIST controller
+   bist_write        in     1      MBIST write to every SRAM
+   bist_read         in     1      MBIST read and compare
+   bist_addr         in     6      MBIST word address
+   bist_background   in     1      0 solid, 1 checkerboard
+   bist_invert       in     1      the data is the background inverted
+   bist_clear        in     1      clear the fail bits
+   bist_fail         out    4      sticky fail bit of each SRAM
+   scan_en           in     1      scan enable
+   test_mode         in     1      scan test mode
+   scan_in           in     4      scan chain inputs
+   scan_out          out    4      scan chain outputs (0 in the RTL)
+   ================  =====  =====  ============================================================
+
+2.2 Pipeline
+------------
+
+The slice pipeline holds one footprint per stage. The stages after the tag
+stage never stall, because a footprint enters the tag stage only with a
+result credit reserved for it.
+
+.. table:: Slice stages
+
+   =======  =======  ==============================================================
+   stage    unit     work
+   =======  =======  ==============================================================
+   S0       input    sample register and sample buffer, bypassed when empty
+   F1       fold     texel coordinates and weights of both axes
+   F2       fold     the four taps folded, block key and texel of each tap
+   T        tag      four lookups (128 compares), hit slot to the SRAM address pins
+   M        cache    SRAM read and 8:1 texel select of each tap, to a register
+   B1       filter   horizontal blends of four channels
+   B2       filter   vertical blend and rounding
+   O        output   result register to the top
+   =======  =======  ==============================================================
+
+The fold outputs are registered and duplicated for each tap, so that each
+tap's compare against the 32 entries starts from its own register.
+
+2.3 Hit latency
+---------------
+
+The edges of a hit, for a request taken at edge 0 with ``res_ready`` high,
+are listed below.
+
+.. table:: Edges of a hit
+
+   ======  ==========================================
+   edge    register
+   ======  ==========================================
+   0       top request register (lane k)
+   1       slice input register (sample buffer bypassed)
+   2       F1
+   3       F2
+   4       SRAM address latched (tag stage)
+   5       texel register (M)
+   6       B1
+   7       B2
+   8       slice output register
+   9       top result register (``res_valid`` set)
+   10      result taken
+   ======  ==========================================
+
+2.4 Credit loops
+----------------
+
+Sample credits. The top holds ``SAMPLE_CREDITS`` credits for each lane. A
+credit is spent at edge 0, when the top request register takes a sample. The
+sample enters the slice at edge 1 and leaves the sample buffer for F1 at edge
+2, when the slice sets ``sample_credit``. The top registers the credit at
+edge 3, adds it to the count at edge 4, and can spend it at edge 5. The loop
+is 5 edges long, so 5 credits keep one sample per cycle flowing. The slice's
+sample buffer holds ``SAMPLE_CREDITS`` = 6 samples, one more than the loop.
+
+Result credits. The slice holds ``RESULT_CREDITS`` credits. A credit is spent
+at edge 4, when a footprint enters the tag stage. Its result reaches the top
+result register or the lane's result FIFO at edge 9, and the top sets
+``result_credit`` when the result leaves the FIFO or passes it, at edge 9.
+The slice registers the credit at edge 10, adds it to its count at edge 11,
+and can spend it at edge 12. The loop is 8 edges long, so
+``RESULT_CREDITS`` = 8, and the top holds 8 results of each lane in its
+result FIFO. The FIFO is bypassed when it is empty.
+
+3. Tag array and miss tracking
+==============================
+
+3.1 Entries
+-----------
+
+The tag array holds ``TAG_ENTRIES`` entries in flops. Entry i owns block slot
+i of the decoded-block cache. Each entry holds a 22-bit block key and a state:
+invalid, pending (fetch issued) or valid.
+
+.. table:: Block key
+
+   =======  =======================================
+   bits     field
+   =======  =======================================
+   21:19    map index
+   18       face
+   17:9     block row (y div 4)
+   8:0      block column (x div 4)
+   =======  =======================================
+
+3.2 Lookup
+----------
+
+The tag stage holds a waiting footprint (the head) and looks up the next one,
+which stays in F2 until it may move. Each tap of the footprint in F2 is
+compared with every entry. A tap that matches a pending or valid entry has a
+slot. A tap that matches none misses.
+
+- While a tap misses, one missing key is allocated per cycle, if a victim and
+  a return buffer reservation are free. Duplicate keys among the taps make
+  one allocation. The footprint stays in F2.
+- When every tap has a slot and a result credit is free, the footprint leaves
+  F2. If the head is empty, every slot is valid and no fill writes the SRAMs
+  in that cycle, it goes straight to the SRAM read. Otherwise it becomes the
+  head, with its slots.
+- The head goes to the SRAM read when all its slots are valid and no fill
+  writes the SRAMs in that cycle. The footprint in F2 cannot pass it.
+
+A victim is an entry that is neither pending nor used by the head or by the
+footprint in F2. An invalid victim is taken first, then the entry after the
+last one allocated, in round-robin order. Since the window uses at most 8
+entries and at most 4 are pending, a victim always exists with 16 or more
+entries.
+
+Allocation sets the entry's key, makes it pending and sends a fetch with its
+slot and key. The fetch is sent only with one of the four return buffer
+entries reserved for it, so at most four blocks are outstanding or buffered
+in a slice at any time and a return can never find the buffer full.
+
+3.3 Fill
+--------
+
+A return for a pending slot enters the return buffer. A return for a slot that
+is not pending is dropped, and the slice pulses ``return_drop``. The decoder
+takes blocks from the buffer in order, which frees their reservations, and
+decodes one row of four texels per cycle. Each pair of rows is written as one
+256-bit word to the same address of all four SRAMs in one cycle, which holds
+the tag stage's read in that cycle. The entry becomes valid after its second
+word is written.
+
+The least round trip from an allocation to the first write of its block is
+several cycles (fetch register, top fetch queue and arbiter, L1, return
+registers, buffer, decoder), which exceeds the two cycles from a lookup to
+its SRAM read. A footprint that has passed the tag stage has therefore read
+its texels before any fill can overwrite them.
+
+3.4 Invalidate
+--------------
+
+``invalidate`` makes every entry invalid in one cycle. The top raises it only
+while the slice is idle.
+
+4. Decoded-block cache
+======================
+
+The cache holds four copies of the same 32 blocks, one ``fakeram7_64x256`` per
+tap (64 words of 256 bits). Tap k always reads SRAM k. Block slot i is held in
+words 2i (rows 0 and 1) and 2i+1 (rows 2 and 3). Texel (x, y) of a block is
+at bits 32t+31 to 32t of its word, with t = 4 * (y mod 2) + x, holding R in
+bits 7 to 0, G in 15 to 8, B in 23 to 16 and A in 31 to 24.
+
+Each SRAM sits behind a wrapper with the MBIST test mux and a clock gate.
+The gate opens only in a cycle that reads or writes that SRAM.
+
+5. ETC2/EAC decoder
+===================
+
+The decoder takes a 128-bit return, its FORMAT and the half select (bit 3 of
+the block address, which is bit 0 of the block offset), and emits one row of
+four RGBA8 texels per cycle for four cycles. The formats and their decoding
+are given in the interface document, section 4. A block is decoded with a
+fixed latency, and a new block can start every four cycles.
+
+6. Top
+======
+
+6.1 Requests and results
+------------------------
+
+The top request register of lane k sits beside slice k's column. A request is
+taken only when every lane holds a sample credit. ``req_ready`` is a register
+computed from the next credit counts. The result of lane k goes to the lane's
+result FIFO, or straight to the result register when the FIFO is empty. The
+result register takes all eight lanes together, when every lane has a result.
+
+6.2 Block fetch and return
+--------------------------
+
+Each slice's fetches enter a four-entry queue in the top, which never
+overflows because a slice has at most four fetches outstanding. A round-robin
+arbiter sends one fetch per cycle while a credit is held. The top computes
+the block address from the key and the map's BASE, LOG2_SIZE and FORMAT. The
+return is registered and driven to the slice that its tag names. Dropped
+returns are counted in DROPPED.
+
+6.3 Register crossing
+---------------------
+
+Every APB access to a core-domain register crosses by a toggle handshake. The
+APB side holds the access (write flag, address and data), toggles its request
+flag, and waits. The core side synchronises the request flag with two flops,
+captures the held access on the flag's edge (scheme ``qualified``), performs
+it, and toggles its acknowledge flag with the read data held. The APB side
+synchronises the acknowledge with two flops and completes the access.
+
+Each domain resets its crossing flops, and the core side its access engine
+with its quiesce sequence, with its own reset combined with the other
+domain's reset synchronised into it (asynchronous assertion, synchronous
+release). A reset of either domain alone therefore leaves both sides idle. An
+access waiting on the APB side completes with ``apb_pslverr`` when the core's
+reset reaches it. A descriptor write that has not been applied when the
+crossing is reset is cancelled.
+
+6.4 Quiesce
+-----------
+
+On a descriptor write or an MBIST start, the core lowers ``req_ready`` and
+waits until the top request registers are empty, every slice reports idle for
+long enough to cover the registers between them, and the fetch queues are
+empty. It then applies the new descriptor, or starts MBIST, raises
+``invalidate`` for one cycle, and acknowledges the access.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ==========  ======  ===========  ===========================
+   clock       port    period       uncertainty (setup, hold)
+   ==========  ======  ===========  ===========================
+   core_clk    clk     943 ps       28 ps, 8 ps
+   apb_clk     pclk    5.0 ns       28 ps, 8 ps
+   ==========  ======  ===========  ===========================
+
+In mode ``shift`` both clocks run at 10 ns.
+
+7.2 Resets
+----------
+
+``rst_n`` and ``presetn`` assert asynchronously and are released through a
+two-flop synchroniser in their own domain. Only the synchronisers have
+asynchronous-reset flops. All other logic uses a synchronous reset or none,
+because the kit's scan flops have no reset pin. In ``test_mode`` each
+synchronised reset is bypassed by a mux, so that the reset pin controls the
+domain during scan. The slices get a registered, synchronous ``rst_n`` from
+the top.
+
+The minimum low time of 20 ns covers four ``pclk`` cycles and 21 ``clk``
+cycles: the two-flop synchroniser of either domain, the reset register to the
+slices, and the other domain's synchroniser of the crossing reset.
+
+7.3 Modes
+---------
+
+.. table:: Modes and case analysis
+
+   ======  ===================  ==============================================
+   mode    clocks               held by case analysis
+   ======  ===================  ==============================================
+   func    943 ps and 5 ns      test_mode = 0, scan_en = 0, MBIST select off
+   shift   both 10 ns           test_mode = 1
+   mbist   943 ps and 5 ns      test_mode = 0, scan_en = 0, MBIST select on
+   ======  ===================  ==============================================
+
+8. MBIST
+========
+
+A March C- controller in the top tests all 32 SRAMs in parallel. Each run
+applies the six elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0) over the 64 words, once with a solid background (0 for
+"0") and once with a checkerboard (bit b of word a is b mod 2 XOR a mod 2 for
+"0"), 1,280 operations in all. The controller broadcasts the operation, the
+address and the background code. Each slice registers them at its edge,
+expands the background to 256 bits, compares the read data of each SRAM one
+cycle after the read, and keeps a sticky fail bit for each SRAM. Requests
+are refused while MBIST runs.
+
+9. Scan and clock gating
+========================
+
+Every flop is a mux-D scan flop after the flow's swap. The chains do not mix
+clock domains and do not end on a synchroniser's first stage. Each slice has
+four chains, and the top has four core chains and one APB chain (interface,
+section 9).
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``tfu_clock_gate``, with
+the test enable tied to ``scan_en``. Gated groups: the decoder pipeline, the
+filter, each tag entry's key register, each SRAM, the MBIST datapath and the
+descriptors.
