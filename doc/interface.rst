@@ -195,6 +195,13 @@ of its request. A return whose slot has no request outstanding is dropped and
 counted in the DROPPED register. A return at the first edge after its request
 is allowed. The L1 returns each request exactly once.
 
+After a core reset the unit drops every return, and counts it in DROPPED,
+until it has counted the first ``l1_credit`` after that reset. A return at
+the same edge as that credit is dropped too. Every return in that window
+answers a request from before the reset, since the L1 grants no credit
+until it has delivered those, so none can land on a slot that has been
+allocated again.
+
 4. Block formats
 ================
 

@@ -200,7 +200,10 @@ entries.
 Allocation sets the entry's key, makes it pending and sends a fetch with its
 slot and key. The fetch is sent only with one of the four return buffer
 entries reserved for it, so at most four blocks are outstanding or buffered
-in a slice at any time and a return can never find the buffer full.
+in a slice at any time and a return can never find the buffer full. The
+pending entries can number four plus the block that the decoder is writing,
+since a block's reservation is freed when the decoder takes it and its entry
+turns valid only after its second word.
 
 3.3 Fill
 --------
@@ -266,7 +269,11 @@ overflows because a slice has at most four fetches outstanding. A round-robin
 arbiter sends one fetch per cycle while a credit is held. The top computes
 the block address from the key and the map's BASE, LOG2_SIZE and FORMAT. The
 return is registered and driven to the slice that its tag names. Dropped
-returns are counted in DROPPED.
+returns are counted in DROPPED. From a core reset until the first
+``l1_credit`` after it is counted, the top drops every return itself. A slice
+can allocate and mark a slot pending before the top holds a credit, since its
+fetch waits in the top queue, so a stale return must not reach the slice in
+that window (miss protocol document, finding F1).
 
 6.3 Register crossing
 ---------------------
