@@ -246,8 +246,15 @@ The gate opens only in a cycle that reads or writes that SRAM.
 The decoder takes a 128-bit return, its FORMAT and the half select (bit 3 of
 the block address, which is bit 0 of the block offset), and emits one row of
 four RGBA8 texels per cycle for four cycles. The formats and their decoding
-are given in the interface document, section 4. A block is decoded with a
-fixed latency, and a new block can start every four cycles.
+are given in the interface document, section 4. A block taken at edge 0
+gives row 0 after edge 2 and rows 1 to 3 after the next three edges, and a
+new block can start every four cycles. FORMAT codes 5 to 7 never reach the
+decoder, since the register stores them as 0.
+
+Each texel's 5-bit pixel code is formed when the block is loaded, and the
+codes shift down one pixel per row, so that each texel lane reads a fixed
+field. Each colour channel has one shared 13-bit adder for every ETC2 mode
+and planar, and EAC has its own.
 
 6. Top
 ======
@@ -369,6 +376,7 @@ four chains, and the top has four core chains and one APB chain (interface,
 section 9).
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``tfu_clock_gate``, with
-the test enable tied to ``scan_en``. Gated groups: the decoder pipeline, the
-filter, each tag entry's key register, each SRAM, the MBIST datapath and the
-descriptors.
+the test enable tied to ``scan_en``. Gated groups: the decoder's held, setup
+and row stages (three gates, which save about 520 hold multiplexers on
+registers that hold for four cycles), the filter, each tag entry's key
+register, each SRAM, the MBIST datapath and the descriptors.
