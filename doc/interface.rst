@@ -200,7 +200,9 @@ until it has counted the first ``l1_credit`` after that reset. A return at
 the same edge as that credit is dropped too. Every return in that window
 answers a request from before the reset, since the L1 grants no credit
 until it has delivered those, so none can land on a slot that has been
-allocated again.
+allocated again. Returns sampled at edges 1 to 4 after ``rst_n`` rises may
+meet the core domain still in reset and are then ignored without being
+counted. From edge 5 on, every dropped return is counted.
 
 4. Block formats
 ================
