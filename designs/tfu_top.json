@@ -77,14 +77,16 @@
       "+test=apb_reset",
       "+test=both_resets +seed=4",
       "+test=descriptor",
-      "+test=mbist +sram_fault=5.2",
+      "+test=mbist +sram_fault=5.2 +sram_fault_ns=6000",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tfu_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "tfu_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -45,6 +45,9 @@ module tfu_top
 
   // resets
   logic core_rst_n;
+  logic req_ready_q;
+  logic res_valid_q;
+  logic l1_req_valid_q;
   logic core_crossing_rst_n;
   logic apb_rst_n;
   logic apb_crossing_rst_n;
@@ -153,7 +156,7 @@ module tfu_top
     .rst_n            (core_rst_n),
     .hold_requests    (hold_requests | mbist_busy),
     .req_valid        (req_valid),
-    .req_ready        (req_ready),
+    .req_ready        (req_ready_q),
     .req_data         (req_data),
     .sample_valid     (sample_valid),
     .sample_data      (sample_data),
@@ -168,7 +171,7 @@ module tfu_top
     .result_valid  (result_valid),
     .result_data   (result_data),
     .result_credit (result_credit),
-    .res_valid     (res_valid),
+    .res_valid     (res_valid_q),
     .res_ready     (res_ready),
     .res_data      (res_data)
   );
@@ -212,7 +215,7 @@ module tfu_top
     .pick_key     (pick_key),
     .map_base     (map_base),
     .map_config   (map_config),
-    .l1_req_valid (l1_req_valid),
+    .l1_req_valid (l1_req_valid_q),
     .l1_req_addr  (l1_req_addr),
     .l1_req_tag   (l1_req_tag),
     .busy         (address_busy)
@@ -586,5 +589,15 @@ module tfu_top
 
   // the top's own chains are stitched in the netlist
   assign scan_out[36:32] = '0;
+
+  // --------------------------------------------------------------------------
+  // Handshake outputs in reset
+  // --------------------------------------------------------------------------
+
+  // The synchronised reset asserts without a clock edge, so these go low as
+  // soon as rst_n falls rather than at the next edge.
+  assign req_ready    = req_ready_q && core_rst_n;
+  assign res_valid    = res_valid_q && core_rst_n;
+  assign l1_req_valid = l1_req_valid_q && core_rst_n;
 
 endmodule

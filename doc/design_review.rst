@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan
+.. ===========================================================================
+
+========================
+DIKDIK-TFU design review
+========================
+
+1. Findings
+===========
+
+The plan was examined before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+slice boundary and the corners, the clock and power plans, and the design's
+own hazards. Each finding below names its failing case, the fix that the
+specification carries, and the test or run that covers it. A run marked
+*open* has not been made yet, and its row says so.
+
+.. table:: Review findings
+
+   =====  ========  ==========================================  ==========================================  ==========================================
+   id     severity  failing case                                fix                                         covered by
+   =====  ========  ==========================================  ==========================================  ==========================================
+   DR-1   serious   Two sample credits with a registered        Sample buffer of 6 and result FIFO of 8     bench ``test=workload``:
+                    return give a 5-edge loop, so a lane takes   entries, each at least its credit loop     ``hit_footprints_per_cycle`` 8.0;
+                    0.4 footprints per cycle. The result loop   (specification 2.4), both bypassed when    ``test=random`` with ``res_ready``
+                    is 8 edges.                                  empty.                                     toggling
+   DR-2   serious   After one APB write both toggles are 1. A   Crossing flops of both domains reset by     bench ``test=apb_reset`` and
+                    core reset alone replays the write, an      either reset, synchronised into each        ``test=core_reset``: each reset alone
+                    APB reset alone writes zeros, and a         domain; a pending access ends with          in each cycle of a transfer, and an
+                    pending access sees a false acknowledge.    ``apb_pslverr``.                            access right after each reset
+   DR-3   serious   A fetch for slot 7 is outstanding at a      Credits are zero after reset and granted    bench ``test=core_reset``: reset with
+                    core reset. After reset slot 7 is pending   only after every earlier return; a return   every credit spent, stale returns
+                    for a new key, and the old return is        to a slot that is not pending is dropped    dropped and counted; Murphi
+                    filtered as the new block. Old and new      and counted.                                ``miss_messages``
+                    credits add up to 32.
+   DR-4   serious   Two footprints miss four blocks each. The   A return buffer entry is reserved when      Murphi ``miss_messages`` and
+                    buffer fills, a fifth return finds no       the fetch is sent and freed when the        ``tag_pipeline``; bench
+                    entry and is lost, its entry stays          decoder takes the block.                    ``test=corners`` (least round trip)
+                    pending and the unit stops.                                                             and ``test=workload`` (peak)
+   DR-5   serious   A descriptor is rewritten while hits        Quiesce at a request boundary, wait for     bench ``test=descriptor``
+                    stream. The invalidation waits for a        idle slices, apply, invalidate, then
+                    drain that never comes, and a miss mixes    complete the access.
+                    old and new texels. MBIST start likewise.
+   DR-6   serious   Tap (-1,-1) on a 64-texel octahedral map    Fold x, then fold the result in y;          bench ``test=corners``; model
+                    folded once lands at (0,64), outside the    (-1,-1) goes to (63,63).                    self-test ``model/test_model.py``
+                    map.
+   DR-7   serious   Slice views written with the driving cell   Views from an SDC without                   flat timing across the hierarchy,
+                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          *open*
+                    the slices early and boundary paths miss    session; 30 ps top hold margin.
+                    hold in flat timing.
+   DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
+                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload, *open*
+                                                                re-derived after the first IR runs.
+   DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
+                    so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
+   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     placed and routed slice timing at SS
+                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   and FF, *open* beyond placement
+                    two places.
+   DR-11  minor     An ``ICGx1`` into a 22-flop key register    Gates sized or their groups buffered by     sign-off ``clocks`` on the routed
+                    gives 90 ps of clock slew.                  the tree.                                   slice, *open*
+   DR-12  minor     Without a stated L1 latency the block       L1 model latency fixed at 16 cycles,        bench ``test=workload`` prints the
+                    return can't be shown full.                 within what 32 blocks in flight cover.      return's busy share
+   DR-13  serious   A 64-bit block at 0x1008 is returned in     Requests carry the 16-byte aligned          bench ``test=random`` (formats 0, 1
+                    bits 127:64 by one L1 and 63:0 by           address; the block is in bits 63:0 or       and 3 at odd block columns);
+                    another, so every odd block decodes as      127:64 by address bit 3 (interface 3.1).    model self-test
+                    its even neighbour.
+   DR-14  serious   Credits pulsed in the cycles after          The L1 may grant from the fifth edge        bench ``test=core_reset`` grants the
+                    ``rst_n`` rises are ignored while the       after ``rst_n`` rises, and the unit         first credit at exactly that edge
+                    domain is still in reset, and are lost      counts every credit from there
+                    for good.                                   (interface 3.2).
+   DR-15  serious   The dual-paraboloid fold gave no texel      Both hemispheres share the x and y axes;    bench ``test=corners``; model
+                    for an edge tap, and folding a corner in    an outside tap is clamped and its face      self-test (worked examples of
+                    x and then y returned to the same face.     inverted once (interface 2.4).              interface 2.4)
+   DR-16  serious   A ``presetn`` pulse during a quiesce        The quiesce sequence and its completion     bench ``test=apb_reset``: ``presetn``
+                    leaves the core to finish the cancelled     are crossing state, cleared by either       during a quiesce with ``res_ready``
+                    write and toggle its acknowledge, so the    reset; an unapplied write is cancelled.     low, then a second write checked by
+                    next write completes before it is applied.                                              its results
+   =====  ========  ==========================================  ==========================================  ==========================================
