@@ -262,7 +262,8 @@ effect. A write to a read-only register completes without error or effect.
    ===============  ======  =====  ===========  =============================================
 
 LOG2_SIZE is stored clamped to 2 to 11 (4 to 2,048 texels). A FORMAT of 5 to 7
-is stored as 0. TYPE 0 is octahedral and 1 is dual-paraboloid.
+is stored as 0. TYPE 0 is octahedral and 1 is dual-paraboloid. Bits that the
+table does not list read 0.
 
 MBIST_DONE is set when a test run ends and cleared when one starts.
 MBIST_BUSY is 1 while it runs. MBIST_FAILED is the OR of the FAIL bits, which

@@ -194,16 +194,17 @@ slot. A tap that matches none misses.
 A victim is an entry that is neither pending nor used by the head or by the
 footprint in F2. An invalid victim is taken first, then the entry after the
 last one allocated, in round-robin order. Since the window uses at most 8
-entries and at most 4 are pending, a victim always exists with 16 or more
-entries.
+entries and every pending entry is used by the window (finding F4), a victim
+always exists with more than 8 entries.
 
 Allocation sets the entry's key, makes it pending and sends a fetch with its
 slot and key. The fetch is sent only with one of the four return buffer
 entries reserved for it, so at most four blocks are outstanding or buffered
 in a slice at any time and a return can never find the buffer full. The
-pending entries can number four plus the block that the decoder is writing,
-since a block's reservation is freed when the decoder takes it and its entry
-turns valid only after its second word.
+pending entries can number up to six, four plus the two blocks that the
+decoder can hold, since a block's reservation is freed when the decoder takes
+it and its entry turns valid only after its second word (miss protocol
+document, finding F3).
 
 3.3 Fill
 --------
@@ -380,3 +381,36 @@ the test enable tied to ``scan_en``. Gated groups: the decoder's held, setup
 and row stages (three gates, which save about 520 hold multiplexers on
 registers that hold for four cycles), the filter, each tag entry's key
 register, each SRAM, the MBIST datapath and the descriptors.
+
+10. Verification
+================
+
+The testbench ``tfu_tb`` checks the top at its ports against the cases that
+the reference model writes (``model/make_cases.py``). Its texture L1 model
+keeps the credit rules of the interface document, returns a credit when it
+takes a request, and answers after a fixed 16 cycles in the sustained and
+peak runs, or after 1 to 40 cycles in any order in the random runs. With 32
+blocks in flight at most (four per slice), a 16-cycle latency keeps the
+one-block-per-cycle return full.
+
+.. table:: Testbench runs
+
+   =================================  ===============================================
+   run                                what it shows
+   =================================  ===============================================
+   test=workload                      hit throughput and latency, then the peak
+                                      workload with the return busy share
+   test=random, seeds 1 to 3          random traffic over every map type, format
+                                      and ETC2 mode, ``res_ready`` toggling, returns
+                                      out of order
+   test=corners                       fold corners and edges at 4, 8 and 2,048
+                                      texels, returns at the least round trip
+   test=core_reset                    ``rst_n`` alone in mid-traffic with credits
+                                      spent, stale returns, first credit at edge 5
+   test=apb_reset                     ``presetn`` alone in each cycle of an access,
+                                      and during a quiesce with ``res_ready`` low
+   test=both_resets, seed 4           both resets together from a random state
+   test=descriptor                    descriptor write and MBIST start under traffic
+   test=mbist                         MBIST pass, then a planted SRAM fault
+   test=registers                     register map, clamping and errors
+   =================================  ===============================================
