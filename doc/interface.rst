@@ -77,10 +77,11 @@ Results come back in the order of their requests, and lane k of a result
 belongs to lane k of its request. Every request gives exactly one result.
 
 The unit takes one request per cycle while every footprint hits the
-decoded-block cache and ``res_ready`` is 1. A hit is taken as result 10
-cycles after its request is taken, without contention (request at edge 0,
-``res_valid`` set at edge 9, result taken at edge 10 with ``res_ready`` high).
-The bound is 12 cycles.
+decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 10
+cycles after its request is taken (request at edge 0, ``res_valid`` set at
+edge 9, result taken at edge 10 with ``res_ready`` high). In a sustained
+stream that has stalled once, each slice's sample buffer keeps one sample,
+and each hit then takes 11 cycles. The bound is 12 cycles.
 
 2.2 Sample
 ----------
