@@ -75,6 +75,8 @@ taken. The shader core may change or withdraw an offered request.
 
 Results come back in the order of their requests, and lane k of a result
 belongs to lane k of its request. Every request gives exactly one result.
+The result register fills whether or not ``res_ready`` is 1, so
+``res_valid`` rises as soon as a result is complete.
 
 The unit takes one request per cycle while every footprint hits the
 decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 10
@@ -175,7 +177,8 @@ bit 3 at 0 is in ``l1_ret_data[63:0]``, and one with bit 3 at 1 in
 ------------------------
 
 The unit sends at most one request per cycle, with ``l1_req_valid`` high for
-that one cycle, and only while it holds a credit. Each request spends one
+that one cycle, and only while it holds a credit. Slices with fetches waiting
+are served in round-robin order, starting from slice 0 after a core reset. Each request spends one
 credit. Each cycle in which ``l1_credit`` is 1 returns one credit. The unit
 holds at most 16 credits and has none after a core reset. The L1 must never
 return more credits than the requests it has taken plus 16.

@@ -1,0 +1,52 @@
+# ============================================================================
+# Makefile : DIKDIK-TFU build, checks and sign-off
+# ============================================================================
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+.PHONY: all cases check-model model bench mutants early ci signoff handoff clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Reference model and test cases
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+check-model:
+	$(PYTHON) model/test_model.py
+
+# Murphi models of the miss protocol, outside CI
+model:
+	bash model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/tfu_top.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/tfu_top.toml --only mutants -j $(JOBS) --out build/signoff/mutants
+
+# ----------------------------------------------------------------------------
+# Flow (stages keyed on the content of their inputs)
+# ----------------------------------------------------------------------------
+
+-include flow/slice.mk
+-include flow/top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/flow build/signoff
