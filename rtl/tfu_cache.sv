@@ -140,8 +140,10 @@ module tfu_cache (
   logic [3:0][5:0]   sram_address;
   logic [3:0][255:0] read_data;
 
+  // A lookup reads its SRAMs whether or not it proceeds, so ce_in does not
+  // wait for the tag match. The texel register takes only a real read.
   assign sram_enable = lookup_enable | fill_write;
-  assign sram_access = read | fill_write;
+  assign sram_access = sram_enable;
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_address
     assign sram_address[tap] = fill_write ? {fill_slot, fill_half} : read_address[tap];

@@ -43,3 +43,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop after floorplan and stitches four chains after global placement"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every slice port meets a top register across the spine (specification,
+# section on the slice's ports). 350 ps covers the longest run, from the
+# return register at the spine centre to the far pin of an end slice.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+# In shift the top's own 3.0 ns scan budget comes on top of the run.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.35]
+output_ns = [0.0, 3.35]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,6 @@
+# ============================================================================
+# tfu_slice_func.sdc : slice constraints in mode func
+# ============================================================================
+
+set sdc_mode func
+source constraints/tfu_slice.sdc
