@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all cases check-model model bench mutants early ci signoff handoff clean
+.PHONY: all cases check-model model bench check-x mutants ci clean
 
 all: ci
 
@@ -30,6 +30,9 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/tfu_top.toml --only lock,design,bench --out build/signoff/bench
+
+check-x:
+	bash scripts/check_x.sh
 
 mutants:
 	$(SIGNOFF) run signoff/tfu_top.toml --only mutants -j $(JOBS) --out build/signoff/mutants

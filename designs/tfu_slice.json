@@ -67,7 +67,8 @@
       "+test=both_resets +seed=4",
       "+test=descriptor",
       "+test=mbist +sram_fault=5.2 +sram_fault_ns=6000",
-      "+test=registers"
+      "+test=registers",
+      "+test=misses"
     ],
     "timescale": "1ns/1ps"
   },

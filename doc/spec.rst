@@ -413,4 +413,8 @@ one-block-per-cycle return full.
    test=descriptor                    descriptor write and MBIST start under traffic
    test=mbist                         MBIST pass, then a planted SRAM fault
    test=registers                     register map, clamping and errors
+   test=misses                        stale returns before the first credit,
+                                      fetch order after reset and in steady
+                                      state, a lone hit with ``res_ready`` low,
+                                      one tap missing alone, five entries pending
    =================================  ===============================================

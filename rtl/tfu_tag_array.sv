@@ -204,6 +204,7 @@ module tfu_tag_array
 
   logic [BLOCK_SLOTS-1:0]               awaiting;
   logic [BLOCK_SLOTS-1:0][KEY_BITS-1:0] slot_key;
+  logic [KEY_BITS-1:0]                  check_key;
   logic [N-1:0]                         accept_one_hot;
   logic [N-1:0]                         fill_one_hot;
 
@@ -212,9 +213,10 @@ module tfu_tag_array
   assign slot_key = (BLOCK_SLOTS*KEY_BITS)'(entry_key);
 
   assign check_pending = awaiting[check_slot];
-  assign check_map     = slot_key[check_slot][21:19];
-  assign check_face    = slot_key[check_slot][18];
-  assign check_column  = slot_key[check_slot][0];
+  assign check_key     = slot_key[check_slot];
+  assign check_map     = check_key[21:19];
+  assign check_face    = check_key[18];
+  assign check_column  = check_key[0];
 
   for (genvar entry = 0; entry < N; entry++) begin : g_state
     assign accept_one_hot[entry] = check_valid & check_pending & (check_slot == SLOT_BITS'(entry));

@@ -26,6 +26,7 @@ step() {
 
 # function
 step model-self-test python3 model/test_model.py
+step four-state bash scripts/check_x.sh
 step function signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-function
 
 # slice through placement, then its constraints and floorplan
