@@ -418,3 +418,13 @@ one-block-per-cycle return full.
                                       state, a lone hit with ``res_ready`` low,
                                       one tap missing alone, five entries pending
    =================================  ===============================================
+
+The sign-off's coverage and mutation checks run on these runs in CI. In the
+run of 25 December (``build/signoff/func2``) the runs covered 90% of the
+RTL's lines and branches, and every drawn mutant but one was caught or set
+aside by the tool's rule. The survivor releases the core side's crossing
+reset one ``clk`` cycle early (``u_core_crossing_reset.first_stage`` never
+reset). Both sides of the crossing are reset by the same combined reset, and
+the APB side holds its request toggle at 0 for at least two ``pclk`` edges,
+so the core side sees no request edge in the extra cycle and no port
+behaviour can show the change. It stays listed here as a known survivor.
