@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all cases check-model model bench check-x mutants ci clean
+.PHONY: all cases check-model model bench check-x scan-shift flat-timing check-targets mutants ci clean
 
 all: ci
 
@@ -33,6 +33,18 @@ bench:
 
 check-x:
 	bash scripts/check_x.sh
+
+# own checks beside sign-off
+LEVEL ?= tfu_slice
+
+scan-shift:
+	bash scripts/scan_shift.sh $(LEVEL)
+
+flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+check-targets:
+	python3 scripts/check_targets.py
 
 mutants:
 	$(SIGNOFF) run signoff/tfu_top.toml --only mutants -j $(JOBS) --out build/signoff/mutants

@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_targets.py : requirement targets outside the sign-off command
+# ============================================================================
+
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+WORK = Path(os.environ.get("TARGETS_WORK", ROOT / "build/scripts/targets"))
+SIGNOFF = Path(os.environ.get("TARGETS_SIGNOFF", ROOT / "build/signoff"))
+
+LEVELS = {
+    "tfu_slice": {
+        "results": "build/flow_slice/results/asap7/tfu_slice/base",
+        "config": "flow/tfu_slice/config.mk",
+        "floorplan": "slice",
+        "sdc": "constraints/tfu_slice_func.sdc",
+    },
+    "tfu_top": {
+        "results": "build/flow_top/results/asap7/tfu_top/base",
+        "config": "flow/tfu_top/config.mk",
+        "floorplan": "top",
+        "sdc": "constraints/tfu_top_func.sdc",
+    },
+}
+
+SLICE_COPIES = 8
+SLVT_LIMIT_PCT = 35.0
+IR_SUM_LIMIT_PCT = 2.4
+STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
+
+passed = 0
+failed = 0
+
+
+def report(ok, name, detail):
+    global passed, failed
+    if ok:
+        passed += 1
+    else:
+        failed += 1
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+
+def run(command, log, timeout=1200, env=None):
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=timeout, env={**os.environ, **(env or {})})
+        return result.returncode, Path(log).read_text()
+    except FileNotFoundError:
+        return None, f"{command[0]} not on PATH"
+    except subprocess.TimeoutExpired:
+        return None, f"timed out after {timeout} s"
+
+
+# ============================================================================
+# Floorplan targets
+# ============================================================================
+
+# Items of the CI floorplan check that stand for requirement targets.
+FLOORPLAN_ITEMS = {
+    "slice": {"outline": "slice aspect 1:2", "utilization": "slice start utilization 53%",
+              "pins": "slice pins on the spine edge", "routing_layers": "slice routing M1 to M6"},
+    "top": {"outline": "top near square", "macro_orientation": "channels at most 10 um",
+            "pins": "top pin edges", "routing_layers": "top routing M1 to M7, M8 and M9 power only"},
+}
+
+
+def floorplan(level, settings):
+    # The floorplan is fixed at placement, so the placed database is read at
+    # every stage of the flow.
+    odb = ROOT / settings["results"] / "3_place.odb"
+    items = FLOORPLAN_ITEMS[settings["floorplan"]]
+    if not odb.exists():
+        for name in items.values():
+            report(False, name, f"{odb.relative_to(ROOT)} not found")
+        return
+    status, text = run(["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"],
+                       WORK / f"{level}_floorplan.log",
+                       env={"CHECK_LEVEL": settings["floorplan"], "CHECK_ODB": str(odb),
+                            "CHECK_CONFIG": str(ROOT / settings["config"])})
+    if status is None:
+        for name in items.values():
+            report(False, name, text)
+        return
+    lines = {match[1]: match[0] for match in re.finditer(r"^(?:PASS|FAIL) (\w+): .*$", text, re.M)}
+    for item, name in items.items():
+        line = lines.get(item)
+        if line is None:
+            report(False, name, f"check_floorplan gave no '{item}' line, log in {WORK / (level + '_floorplan.log')}")
+        else:
+            report(line.startswith("PASS"), name, line.split(": ", 1)[1])
+
+
+# ============================================================================
+# Cell mix and clock tree
+# ============================================================================
+
+MEASURE = r"""
+read_db $::env(TARGET_ODB)
+set block [ord::get_db_block]
+
+# cells by threshold voltage, without macros and physical-only cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts "TARGET cells $cells slvt $slvt"
+
+if {$::env(TARGET_TREE) eq "0"} {
+  exit 0
+}
+
+# clock latency at the slow corner
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {R L SL} {
+  foreach path [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*] {
+    read_liberty $path
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+foreach path $::env(TARGET_LIBS) {
+  read_liberty $path
+}
+source $platform/setRC.tcl
+if {$::env(TARGET_SPEF) ne ""} {
+  read_spef $::env(TARGET_SPEF)
+  puts "TARGET parasitics extracted"
+} else {
+  estimate_parasitics -placement
+  puts "TARGET parasitics placement estimate"
+}
+set ::clock_tree_built 1
+source $::env(TARGET_SDC)
+set_propagated_clock [all_clocks]
+report_clock_latency -include_internal_latency -digits 1
+"""
+
+
+def clock_figures(text):
+    """Rise latency range and skew of each clock."""
+    figures = {}
+    for block in re.split(r"^Clock ", text, flags=re.M)[1:]:
+        name = block.split()[0]
+        rise = block.split("rise -> rise", 1)
+        if len(rise) < 2:
+            continue
+        latency = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", rise[1], re.M)
+        skew = re.search(r"^\s*(-?[\d.]+) skew$", rise[1], re.M)
+        if latency and skew:
+            figures[name] = (float(latency[1]), float(latency[2]), float(skew[1]))
+    return figures
+
+
+def measure(level, settings):
+    results = ROOT / settings["results"]
+
+    # A later stage older than the placed database is left from an earlier run.
+    placed = results / "3_place.odb"
+    floor = placed.stat().st_mtime if placed.exists() else 0
+    stage = next((name for name in STAGES
+                  if (results / name).exists() and (results / name).stat().st_mtime >= floor), None)
+    if stage is None:
+        report(False, f"{level} cells", f"no database in {settings['results']}")
+        return None
+    tree = stage != "3_place.odb"
+    spef = SIGNOFF / level / "parasitics/SS.spef"
+    libraries = []
+    if level == "tfu_top":
+        libraries = [str(path) for path in [ROOT / "build/flow_slice/views/tfu_slice_slow.lib"] if path.exists()]
+    script = WORK / "measure.tcl"
+    script.write_text(MEASURE)
+    status, text = run(["openroad", "-exit", "-no_init", str(script)], WORK / f"{level}_measure.log",
+                       env={"TARGET_ODB": str(results / stage), "TARGET_TREE": "1" if tree else "0",
+                            "TARGET_SDC": settings["sdc"], "TARGET_LIBS": " ".join(libraries),
+                            "TARGET_SPEF": str(spef) if stage == "6_final.odb" and spef.exists() else ""})
+    counts = re.search(r"^TARGET cells (\d+) slvt (\d+)$", text or "", re.M)
+    if status != 0 or counts is None:
+        report(False, f"{level} cells", f"openroad failed on {stage}: log in {WORK / (level + '_measure.log')}")
+        return None
+    cells, slvt = int(counts[1]), int(counts[2])
+    share = 100.0 * slvt / cells if cells else 100.0
+    report(share <= SLVT_LIMIT_PCT, f"{level} SLVT share",
+           f"{slvt} of {cells} cells ({share:.1f}%, at most {SLVT_LIMIT_PCT:.0f}%) in {stage}")
+
+    if not tree:
+        report(False, f"{level} clock tree", f"no clock tree yet, latest database is {stage}")
+    else:
+        figures = clock_figures(text)
+        parasitics = re.search(r"^TARGET parasitics (.*)$", text, re.M)
+        if not figures:
+            report(False, f"{level} clock tree", f"no latency report, log in {WORK / (level + '_measure.log')}")
+        for clock, (low, high, skew) in figures.items():
+            report(True, f"{level} clock {clock}",
+                   f"insertion {low:.1f} to {high:.1f} ps, skew {skew:.1f} ps at SS in {stage}"
+                   f" ({parasitics[1] if parasitics else 'parasitics unknown'})")
+    return cells, slvt
+
+
+# ============================================================================
+# IR drop of both levels
+# ============================================================================
+
+def drops(level):
+    """Static drop of each rail in percent, from the level's sign-off report."""
+    path = SIGNOFF / level / "report.json"
+    if not path.exists():
+        return None, f"{path} not found"
+    data = json.loads(path.read_text())
+    check = data.get("checks", {}).get("ir")
+    if not check or "ir" in data.get("not_run", []):
+        return None, f"the ir check did not run in {path}"
+    rails = {}
+    for key, value in check.get("figures", {}).items():
+        match = re.fullmatch(r"ir_drop_(\w+)_pct", key)
+        if match:
+            rails[match[1]] = float(value)
+    if not rails:
+        for item in check.get("items", []):
+            match = re.search(r"(\d+(?:\.\d+)?) ?%", item.get("text", ""))
+            if match:
+                rails[item["name"].split("/")[-1]] = float(match[1])
+    if not rails:
+        return None, f"no drop per rail in the ir check of {path}"
+    return rails, None
+
+
+def ir_sum():
+    slice_rails, problem = drops("tfu_slice")
+    if problem:
+        report(False, "IR sum", problem)
+        return
+    top_rails, problem = drops("tfu_top")
+    if problem:
+        report(False, "IR sum", problem)
+        return
+    for rail in sorted(set(slice_rails) | set(top_rails)):
+        if rail not in slice_rails or rail not in top_rails:
+            report(False, f"IR sum {rail}", "rail missing at one level")
+            continue
+        total = slice_rails[rail] + top_rails[rail]
+        report(total <= IR_SUM_LIMIT_PCT, f"IR sum {rail}",
+               f"slice {slice_rails[rail]:.2f}% + top {top_rails[rail]:.2f}% = {total:.2f}% at the workload's "
+               f"power, at most {IR_SUM_LIMIT_PCT}% ({1.25 * total:.2f}% of 3% at 1.25 times)")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    WORK.mkdir(parents=True, exist_ok=True)
+    if "FLOW_HOME" not in os.environ:
+        report(False, "inputs", "FLOW_HOME is not set")
+        return
+
+    counts = {}
+    for level, settings in LEVELS.items():
+        floorplan(level, settings)
+        counts[level] = measure(level, settings)
+
+    if all(counts.values()):
+        cells = SLICE_COPIES * counts["tfu_slice"][0] + counts["tfu_top"][0]
+        slvt = SLICE_COPIES * counts["tfu_slice"][1] + counts["tfu_top"][1]
+        share = 100.0 * slvt / cells
+        report(share <= SLVT_LIMIT_PCT, "all levels SLVT share",
+               f"{slvt} of {cells} cells ({share:.1f}%, at most {SLVT_LIMIT_PCT:.0f}%), slice counted {SLICE_COPIES} times")
+    else:
+        report(False, "all levels SLVT share", "a level could not be counted")
+
+    ir_sum()
+
+
+if __name__ == "__main__":
+    main()
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed or not passed else 0)
