@@ -2,7 +2,7 @@
 # tfu_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/tfu_top.limits.toml"
+include  = ["signoff/tfu_top.limits.toml", "signoff/tfu_top_bumps.toml"]
 design   = "designs/tfu_top.json"
 patience = 3
 

@@ -1,0 +1,80 @@
+# ============================================================================
+# pdn.tcl : bump-fed grid from M1 to M9
+# ============================================================================
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+lassign [die_size] die_width die_height
+lassign [spine_span] spine_low spine_high
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cells: rails, M5 straps and narrow M6 bands
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 pairs every 5.4 um, so every 10 um channel holds at least one
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M6 only in narrow bands, so the 512 load-return wires keep every M6 track
+# from end to end between them: one pair 2 um inside each edge of the spine,
+# and one in the middle of each edge channel. An offset places the centre of
+# a pair's first strap.
+set band_width   0.544
+set band_spacing 0.4
+set band_pair    [expr {2 * $band_width + $band_spacing}]
+set edge_middle  [expr {($::env(TOP_EDGE_UM) - $band_pair) / 2.0}]
+foreach band_y [list $edge_middle [expr {$spine_low + 2.0}] \
+    [expr {$spine_high - 2.0 - $band_pair}] [expr {$die_height - $edge_middle - $band_pair}]] {
+  add_pdn_stripe -grid top -layer M6 -width $band_width -spacing $band_spacing \
+    -pitch $die_height -offset [format %.3f [expr {$band_y - $core_y}]] -number_of_straps 1
+}
+
+# ----------------------------------------------------------------------------
+# Upper grid: M7 over everything, M8, and M9 under the bumps
+# ----------------------------------------------------------------------------
+
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
+
+# Bumps stand at a 50 um pitch, centred on the die. Each bump column gets a
+# VDD and a VSS M9 strap 6 um apart, both under its 16 um pad, so a bump of
+# either net is fed by the strap of its own net.
+set columns [expr {int($die_width / 50)}]
+set first_column [expr {($die_width - ($columns - 1) * 50) / 2.0}]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.0 -pitch 50 \
+  -offset [format %.3f [expr {$first_column - 3.0 - $core_x}]]
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices: M7 joins their M6 supply straps
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells tfu_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}

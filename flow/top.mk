@@ -1,0 +1,113 @@
+# ============================================================================
+# top.mk : tfu_top flow stages, keyed on their inputs
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_BUILD   ?= build/flow_top
+TOP_CORES   := 4
+TOP_RESULTS  = $(TOP_BUILD)/results/asap7/tfu_top/base
+TOP_STAMPS   = $(TOP_BUILD)/stamps
+
+TOP_RTL ?= $(abspath $(shell tclsh flow/tfu_top/rtl_files.tcl rtl tfu_top tfu_slice $(TOP_BUILD)/slice_ports))
+
+# Slice abstract, from make slice-abstract
+TOP_SLICE_VIEWS    ?= $(CURDIR)/build/flow_slice/views
+TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/tfu_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/tfu_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/tfu_slice_fast.lib
+
+# The platform's DONT_USE_CELLS overrides a design's, so the list goes on the
+# command line. DFFHQx4 has no scan twin, and so is kept out of synthesis.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tfu_top/config.mk \
+  WORK_HOME=$(abspath $(TOP_BUILD)) \
+  NUM_CORES=$(TOP_CORES) \
+  TOP_RTL="$(TOP_RTL)" \
+  SLICE_LEF=$(TOP_SLICE_LEF) \
+  SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) \
+  SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A key hashes the previous key, the settings given here and the files.
+top_key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+
+TOP_HOOKS = flow/tfu_top
+TOP_KEY_SYNTH = $(call top_key,$(TOP_DONT_USE) $(TOP_CORES),$(TOP_RTL) \
+  $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/rtl_files.tcl constraints/tfu_top.sdc \
+  $(wildcard $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)))
+TOP_KEY_FLOORPLAN = $(call top_key,$(TOP_KEY_SYNTH),$(addprefix $(TOP_HOOKS)/,geometry.tcl \
+  floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl pdn_spine_edge.tcl) \
+  $(wildcard $(TOP_SLICE_LEF)))
+TOP_KEY_PLACE = $(call top_key,$(TOP_KEY_FLOORPLAN),$(addprefix $(TOP_HOOKS)/,lrb_place.tcl \
+  scan_stitch.tcl post_global_place.tcl post_detail_place.tcl))
+TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/post_cts.tcl)
+
+# Run a stage when its key differs from the one stored by its last run. The
+# flow's do- targets skip its own date checks, which the port list of the
+# slice, written anew by rtl_files.tcl, would otherwise upset.
+define top_stage
+	@mkdir -p $(TOP_STAMPS)
+	@if [ "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]; then \
+	  echo "tfu_top $(1): up to date"; \
+	else \
+	  rm -f $(TOP_STAMPS)/$(1) && \
+	  $(TOP_ORFS) $(3) && \
+	  echo "$(2)" > $(TOP_STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-place top-cts top-report top-bumps top-early
+
+top-synth:
+	$(call top_stage,synth,$(TOP_KEY_SYNTH),do-yosys-canonicalize do-yosys)
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(TOP_KEY_FLOORPLAN),do-1_synth do-floorplan)
+
+top-place: top-floorplan
+	$(call top_stage,place,$(TOP_KEY_PLACE),do-place)
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_KEY_CTS),do-cts)
+
+# ----------------------------------------------------------------------------
+# Placed timing by mode, congestion and the placement picture
+# ----------------------------------------------------------------------------
+
+TOP_REPORTS = $(abspath $(TOP_BUILD))/reports/place
+TOP_MODES   = flow func mbist shift
+
+top-report: top-place
+	for mode in $(TOP_MODES); do \
+	  TOP_REPORT_MODE=$$mode TOP_REPORTS=$(TOP_REPORTS) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tfu_top/report.tcl RUN_LOG_NAME_STEM=3_report_$$mode || exit 1; \
+	done
+	python3 flow/tfu_top/render_placement.py $(TOP_REPORTS)/placed.shapes \
+	  $(TOP_BUILD)/top_placed.png $(TOP_BUILD)/top_rudy.png
+
+# ----------------------------------------------------------------------------
+# Bump sources for IR analysis
+# ----------------------------------------------------------------------------
+
+top-bumps: top-floorplan
+	TOP_GRID_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_GRID_DEF=$(TOP_BUILD)/tfu_top_grid.def \
+	  openroad -no_init -exit -threads $(TOP_CORES) flow/tfu_top/write_grid_def.tcl
+	python3 scripts/make_bumps.py $(TOP_BUILD)/tfu_top_grid.def signoff/tfu_top_bumps.toml
+
+# ----------------------------------------------------------------------------
+# Constraints check on the synthesised netlist
+# ----------------------------------------------------------------------------
+
+top-early: top-synth
+	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
