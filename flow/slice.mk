@@ -7,7 +7,7 @@ SLICE_HOOKS   := $(abspath flow/tfu_slice)
 SLICE_WORK    ?= $(abspath build/flow_slice)
 SLICE_RESULTS  = $(SLICE_WORK)/results/asap7/tfu_slice/base
 SLICE_LOGS     = $(SLICE_WORK)/logs/asap7/tfu_slice/base
-SLICE_CORES   ?= 4
+SLICE_CORES   ?= 8
 
 SLICE_RTL     ?= $(shell tclsh flow/tfu_slice/rtl_files.tcl rtl tfu_slice)
 SLICE_SDC     := constraints/tfu_slice.sdc
@@ -39,11 +39,17 @@ SLICE_SYNTH_KEY     := $(call slice_key,$(SLICE_DONT_USE) $(SLICE_CORES),$(SLICE
 SLICE_FLOORPLAN_KEY := $(call slice_key,$(SLICE_SYNTH_KEY),$(addprefix $(SLICE_HOOKS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pdn.tcl))
 SLICE_GLOBAL_KEY    := $(call slice_key,$(SLICE_FLOORPLAN_KEY),$(addprefix $(SLICE_HOOKS)/,pins.tcl scan_stitch.tcl))
 SLICE_PLACE_KEY     := $(call slice_key,$(SLICE_GLOBAL_KEY),$(addprefix $(SLICE_HOOKS)/,place_repair.tcl report.tcl render_placement.py))
-SLICE_CTS_KEY       := $(call slice_key,$(SLICE_PLACE_KEY),$(SLICE_HOOKS)/post_cts.tcl)
+SLICE_CTS_KEY       := $(call slice_key,$(SLICE_PLACE_KEY),$(addprefix $(SLICE_HOOKS)/,parasitics.tcl pre_cts.tcl post_cts.tcl))
+SLICE_GRT_KEY       := $(call slice_key,$(SLICE_CTS_KEY),$(addprefix $(SLICE_HOOKS)/,pre_global_route.tcl global_route_report.tcl))
+SLICE_ROUTE_KEY     := $(call slice_key,$(SLICE_GRT_KEY),)
+SLICE_ECO_KEY       := $(call slice_key,$(SLICE_ROUTE_KEY),$(SLICE_HOOKS)/eco.tcl)
+SLICE_FINAL_KEY     := $(call slice_key,$(SLICE_ECO_KEY),)
+SLICE_ABSTRACT_KEY  := $(call slice_key,$(SLICE_FINAL_KEY),$(SLICE_HOOKS)/abstract.tcl)
 
 slice_stamp = $(SLICE_RESULTS)/$(1)-$(2).stamp
 
 SLICE_SUMMARY    = $(SLICE_WORK)/summary-place-$(SLICE_PLACE_KEY).txt
+SLICE_STAGE_SUMMARY = $(SLICE_WORK)/summary-$(1)-$(2).txt
 SLICE_REPORT_ENV = SLICE_SUMMARY=$(SLICE_SUMMARY) \
                    SLICE_REPORTS=$(SLICE_WORK)/reports/place \
                    SLICE_SHAPES=$(SLICE_WORK)/slice_placed.shapes
@@ -53,13 +59,19 @@ SLICE_REPORT_ENV = SLICE_SUMMARY=$(SLICE_SUMMARY) \
 # ============================================================================
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts
+.PHONY: slice-global-route slice-route slice-eco slice-final slice-abstract
 .PHONY: slice-check-place slice-check-floorplan slice-early
 
 slice-synth:        $(call slice_stamp,synth,$(SLICE_SYNTH_KEY))
 slice-floorplan:    $(call slice_stamp,floorplan,$(SLICE_FLOORPLAN_KEY))
 slice-global-place: $(call slice_stamp,global,$(SLICE_GLOBAL_KEY))
 slice-place:        $(call slice_stamp,place,$(SLICE_PLACE_KEY))
-slice-cts:          $(call slice_stamp,cts,$(SLICE_CTS_KEY))
+slice-cts:          $(call slice_stamp,cts,$(SLICE_CTS_KEY)) $(call SLICE_STAGE_SUMMARY,cts,$(SLICE_CTS_KEY))
+slice-global-route: $(call slice_stamp,grt,$(SLICE_GRT_KEY))
+slice-route:        $(call slice_stamp,route,$(SLICE_ROUTE_KEY))
+slice-eco:          $(call slice_stamp,eco,$(SLICE_ECO_KEY))
+slice-final:        $(call slice_stamp,final,$(SLICE_FINAL_KEY)) $(call SLICE_STAGE_SUMMARY,final,$(SLICE_FINAL_KEY))
+slice-abstract:     $(call slice_stamp,abstract,$(SLICE_ABSTRACT_KEY))
 
 $(SLICE_SRAM_FAST_LIB): $(SLICE_SRAM_LIB)
 	mkdir -p $(dir $@)
@@ -93,10 +105,68 @@ $(call slice_stamp,place,$(SLICE_PLACE_KEY)): $(call slice_stamp,global,$(SLICE_
 	  $(SLICE_WORK)/slice_placed.png $(SLICE_WORK)/slice_rudy.png | tee -a $(SLICE_SUMMARY)
 	echo $(SLICE_PLACE_KEY) > $@
 
+# one report session for each mode, on placement estimates or on the SPEF
+slice_report = rm -f $(3); \
+	for mode in flow func mbist shift; do \
+	  SLICE_REPORT_MODE=$$mode SLICE_REPORT_STAGE=$(1) SLICE_REPORT_ODB=$(2) \
+	  SLICE_SUMMARY=$(3) SLICE_REPORTS=$(SLICE_WORK)/reports/$(1) $(4) \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$$mode || exit 1; \
+	done
+
 $(call slice_stamp,cts,$(SLICE_CTS_KEY)): $(call slice_stamp,place,$(SLICE_PLACE_KEY))
 	rm -f $(SLICE_RESULTS)/cts-*.stamp
 	$(SLICE_ORFS) do-cts
 	echo $(SLICE_CTS_KEY) > $@
+
+$(call SLICE_STAGE_SUMMARY,cts,$(SLICE_CTS_KEY)): $(call slice_stamp,cts,$(SLICE_CTS_KEY))
+	$(call slice_report,cts,$(SLICE_RESULTS)/4_cts.odb,$@.tmp)
+	grep -E '^SRAM |RSZ-00(32|46)' $(SLICE_LOGS)/4_1_cts.log >> $@.tmp
+	mv $@.tmp $@
+
+# Global routing is judged on its own before the detailed route.
+$(call slice_stamp,grt,$(SLICE_GRT_KEY)): $(call slice_stamp,cts,$(SLICE_CTS_KEY))
+	rm -f $(SLICE_RESULTS)/grt-*.stamp
+	SLICE_SUMMARY=$(call SLICE_STAGE_SUMMARY,grt,$(SLICE_GRT_KEY)) \
+	  $(SLICE_ORFS) do-5_1_grt POST_GLOBAL_ROUTE_TCL=$(SLICE_HOOKS)/global_route_report.tcl
+	grep -A12 'Final congestion report' $(SLICE_LOGS)/5_1_grt.log | tail -13 \
+	  >> $(call SLICE_STAGE_SUMMARY,grt,$(SLICE_GRT_KEY))
+	echo $(SLICE_GRT_KEY) > $@
+
+$(call slice_stamp,route,$(SLICE_ROUTE_KEY)): $(call slice_stamp,grt,$(SLICE_GRT_KEY))
+	rm -f $(SLICE_RESULTS)/route-*.stamp
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_detailed.odb
+	echo $(SLICE_ROUTE_KEY) > $@
+
+# Hold repair on the routed database. It always starts from the detailed
+# route's own result and writes the database that the final stage reads.
+$(call slice_stamp,eco,$(SLICE_ECO_KEY)): $(call slice_stamp,route,$(SLICE_ROUTE_KEY))
+	rm -f $(SLICE_RESULTS)/eco-*.stamp
+	SLICE_ECO_INPUT=$(SLICE_RESULTS)/5_route_detailed.odb SLICE_ECO_OUTPUT=$(SLICE_RESULTS)/5_route.odb \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	echo $(SLICE_ECO_KEY) > $@
+
+$(call slice_stamp,final,$(SLICE_FINAL_KEY)): $(call slice_stamp,eco,$(SLICE_ECO_KEY))
+	rm -f $(SLICE_RESULTS)/final-*.stamp
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	echo $(SLICE_FINAL_KEY) > $@
+
+$(call SLICE_STAGE_SUMMARY,final,$(SLICE_FINAL_KEY)): $(call slice_stamp,final,$(SLICE_FINAL_KEY))
+	$(call slice_report,final,$(SLICE_RESULTS)/6_final.odb,$@.tmp,SLICE_REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef)
+	mv $@.tmp $@
+
+# Timing views for the top, one corner a session, with the LEF, the netlist
+# and the clock insertion that the top balances its slice pins by.
+SLICE_VIEWS = $(SLICE_WORK)/views
+
+$(call slice_stamp,abstract,$(SLICE_ABSTRACT_KEY)): $(call slice_stamp,final,$(SLICE_FINAL_KEY))
+	rm -f $(SLICE_RESULTS)/abstract-*.stamp
+	for corner in slow fast typical; do \
+	  SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
+	done
+	cat $(SLICE_VIEWS)/tfu_slice_insertion_*.txt > $(SLICE_VIEWS)/tfu_slice_insertion.txt
+	echo $(SLICE_ABSTRACT_KEY) > $@
 
 # ============================================================================
 # Checks

@@ -44,6 +44,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop after floorplan and stitches four chains after global placement"
 
+# The slice has no reset synchroniser of its own to bypass in scan, so
+# nothing inside reads test_mode. The port stays because the slice's port
+# list in the specification carries every scan control to each slice.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "kept in the slice's specified port list for scan; the slice has no reset synchroniser that it would bypass"
+
 # ============================================================================
 # Port budgets
 # ============================================================================

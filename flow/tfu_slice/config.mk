@@ -101,6 +101,18 @@ export POST_RESIZE_TCL       = $(SLICE_FLOW)/place_repair.tcl
 # Clock tree
 # ============================================================================
 
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# to M6, so its estimate is taken from M5 in every stage.
+export LAYER_PARASITICS_FILE  = $(SLICE_FLOW)/parasitics.tcl
+
+export PRE_CTS_TCL            = $(SLICE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_FLOW)/pre_global_route.tcl
+export SKIP_REPORT_METRICS    = 1
