@@ -45,20 +45,21 @@ specification carries, and the test or run that covers it. A run marked
    DR-6   serious   Tap (-1,-1) on a 64-texel octahedral map    Fold x, then fold the result in y;          bench ``test=corners``; model
                     folded once lands at (0,64), outside the    (-1,-1) goes to (63,63).                    self-test ``model/test_model.py``
                     map.
-   DR-7   serious   Slice views written with the driving cell   Views from an SDC without                   flat timing across the hierarchy,
-                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          *open*
-                    the slices early and boundary paths miss    session; 30 ps top hold margin.
+   DR-7   serious   Slice views written with the driving cell   Views from an SDC without                   ``scripts/flat_timing.tcl``, run on
+                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          placement estimates only; routed top
+                    the slices early and boundary paths miss    session; 30 ps top hold margin.             *open*
                     hold in flat timing.
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
-                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload, *open*
-                                                                re-derived after the first IR runs.
+                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.31% VDD, 0.34% VSS
+                                                                re-derived after the first IR runs.         (limit 0.5%); top *open*
    DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
                     so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
-   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     placed and routed slice timing at SS
-                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   and FF, *open* beyond placement
+   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     routed slice sign-off: setup and hold
+                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   met at SS, TT and FF in every mode
                     two places.
    DR-11  minor     An ``ICGx1`` into a 22-flop key register    Gates sized or their groups buffered by     sign-off ``clocks`` on the routed
-                    gives 90 ps of clock slew.                  the tree.                                   slice, *open*
+                    gives 90 ps of clock slew.                  the tree.                                   slice: 5 of 3,779 clock pins at 68.4
+                                                                                                            ps, listed in ``signoff/pending``
    DR-12  minor     Without a stated L1 latency the block       L1 model latency fixed at 16 cycles,        bench ``test=workload`` prints the
                     return can't be shown full.                 within what 32 blocks in flight cover.      return's busy share
    DR-13  serious   A 64-bit block at 0x1008 is returned in     Requests carry the 16-byte aligned          bench ``test=random`` (formats 0, 1

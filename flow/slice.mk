@@ -42,8 +42,7 @@ SLICE_PLACE_KEY     := $(call slice_key,$(SLICE_GLOBAL_KEY),$(addprefix $(SLICE_
 SLICE_CTS_KEY       := $(call slice_key,$(SLICE_PLACE_KEY),$(addprefix $(SLICE_HOOKS)/,parasitics.tcl pre_cts.tcl post_cts.tcl))
 SLICE_GRT_KEY       := $(call slice_key,$(SLICE_CTS_KEY),$(addprefix $(SLICE_HOOKS)/,pre_global_route.tcl global_route_report.tcl))
 SLICE_ROUTE_KEY     := $(call slice_key,$(SLICE_GRT_KEY),)
-SLICE_ECO_KEY       := $(call slice_key,$(SLICE_ROUTE_KEY),$(SLICE_HOOKS)/eco.tcl)
-SLICE_FINAL_KEY     := $(call slice_key,$(SLICE_ECO_KEY),)
+SLICE_FINAL_KEY     := $(call slice_key,$(SLICE_ROUTE_KEY),)
 SLICE_ABSTRACT_KEY  := $(call slice_key,$(SLICE_FINAL_KEY),$(SLICE_HOOKS)/abstract.tcl)
 
 slice_stamp = $(SLICE_RESULTS)/$(1)-$(2).stamp
@@ -59,7 +58,7 @@ SLICE_REPORT_ENV = SLICE_SUMMARY=$(SLICE_SUMMARY) \
 # ============================================================================
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts
-.PHONY: slice-global-route slice-route slice-eco slice-final slice-abstract
+.PHONY: slice-global-route slice-route slice-final slice-abstract
 .PHONY: slice-check-place slice-check-floorplan slice-early
 
 slice-synth:        $(call slice_stamp,synth,$(SLICE_SYNTH_KEY))
@@ -69,7 +68,6 @@ slice-place:        $(call slice_stamp,place,$(SLICE_PLACE_KEY))
 slice-cts:          $(call slice_stamp,cts,$(SLICE_CTS_KEY)) $(call SLICE_STAGE_SUMMARY,cts,$(SLICE_CTS_KEY))
 slice-global-route: $(call slice_stamp,grt,$(SLICE_GRT_KEY))
 slice-route:        $(call slice_stamp,route,$(SLICE_ROUTE_KEY))
-slice-eco:          $(call slice_stamp,eco,$(SLICE_ECO_KEY))
 slice-final:        $(call slice_stamp,final,$(SLICE_FINAL_KEY)) $(call SLICE_STAGE_SUMMARY,final,$(SLICE_FINAL_KEY))
 slice-abstract:     $(call slice_stamp,abstract,$(SLICE_ABSTRACT_KEY))
 
@@ -135,18 +133,9 @@ $(call slice_stamp,grt,$(SLICE_GRT_KEY)): $(call slice_stamp,cts,$(SLICE_CTS_KEY
 $(call slice_stamp,route,$(SLICE_ROUTE_KEY)): $(call slice_stamp,grt,$(SLICE_GRT_KEY))
 	rm -f $(SLICE_RESULTS)/route-*.stamp
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_detailed.odb
 	echo $(SLICE_ROUTE_KEY) > $@
 
-# Hold repair on the routed database. It always starts from the detailed
-# route's own result and writes the database that the final stage reads.
-$(call slice_stamp,eco,$(SLICE_ECO_KEY)): $(call slice_stamp,route,$(SLICE_ROUTE_KEY))
-	rm -f $(SLICE_RESULTS)/eco-*.stamp
-	SLICE_ECO_INPUT=$(SLICE_RESULTS)/5_route_detailed.odb SLICE_ECO_OUTPUT=$(SLICE_RESULTS)/5_route.odb \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	echo $(SLICE_ECO_KEY) > $@
-
-$(call slice_stamp,final,$(SLICE_FINAL_KEY)): $(call slice_stamp,eco,$(SLICE_ECO_KEY))
+$(call slice_stamp,final,$(SLICE_FINAL_KEY)): $(call slice_stamp,route,$(SLICE_ROUTE_KEY))
 	rm -f $(SLICE_RESULTS)/final-*.stamp
 	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	echo $(SLICE_FINAL_KEY) > $@
@@ -167,6 +156,14 @@ $(call slice_stamp,abstract,$(SLICE_ABSTRACT_KEY)): $(call slice_stamp,final,$(S
 	done
 	cat $(SLICE_VIEWS)/tfu_slice_insertion_*.txt > $(SLICE_VIEWS)/tfu_slice_insertion.txt
 	echo $(SLICE_ABSTRACT_KEY) > $@
+
+# Layout pictures of the run records, from the placement summary and from
+# the final database in a session without a display.
+.PHONY: slice-pictures
+slice-pictures: $(call slice_stamp,final,$(SLICE_FINAL_KEY))
+	cp $(SLICE_WORK)/slice_placed.png runs/tfu_slice_placed.png
+	SLICE_RENDER_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_RENDER_PNG=$(abspath runs/tfu_slice_routed.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(SLICE_HOOKS)/render_routed.tcl
 
 # ============================================================================
 # Checks

@@ -31,7 +31,9 @@ straight from an ``ICGx1``:
    [INFO RSZ-0032] Inserted 2397 hold buffers.
    Took 944 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
 
-The SRAM clock pin then had 290 to 313 ps of slew at SS. The hold buffers
+The SRAM clock pin then had 290 to 313 ps of slew at SS. The log line
+counts one repair pass, while the trial database held 4,545 cells named as
+hold buffers, the figure used in the table below. The hold buffers
 were traced to the pins that they finally drive. None of them drives an SRAM
 input, because the macro tree already clocked the SRAMs about 45 ps ahead
 of the registers at FF. Of the 2,343 endpoint pins behind hold buffers,
@@ -96,7 +98,7 @@ The hold buffers are now mainly on the scan chains. Those paths are timed
 in mode ``shift`` with the same hold uncertainty, and the arrivals of
 neighbouring flops on one chain differ by up to the 48 ps spread of the
 registers at FF. The chains are ordered by place only, so gated and
-ungated flops alternate along them.
+ungated flops can follow each other along them.
 
 5. Open
 =======
