@@ -67,7 +67,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-report top-bumps top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-report top-bumps top-early top-early-placed
 
 top-synth:
 	$(call top_stage,synth,$(TOP_KEY_SYNTH),do-yosys-canonicalize do-yosys)
@@ -106,8 +106,14 @@ top-bumps: top-floorplan
 	python3 scripts/make_bumps.py $(TOP_BUILD)/tfu_top_grid.def signoff/tfu_top_bumps.toml
 
 # ----------------------------------------------------------------------------
-# Constraints check on the synthesised netlist
+# Constraints check
 # ----------------------------------------------------------------------------
 
+# CI starts from an empty build folder, where the slice has no views to
+# place the top with, so it checks the synthesised netlist. top-early-placed
+# also judges the taps and the paths into the slices on the placed top.
 top-early: top-synth
-	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/tfu_top.early
+
+top-early-placed: top-place
+	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/tfu_top.early-placed

@@ -12,6 +12,7 @@ module tfu_fetch_arbiter
   output logic                                       credit_taken,
 
   input  logic [NUM_SLICES-1:0]                      queue_not_empty,
+  input  logic [NUM_SLICES-1:0]                      queue_several,
   input  logic [NUM_SLICES*(SLOT_BITS+KEY_BITS)-1:0] queue_head,
   output logic [NUM_SLICES-1:0]                      queue_pop,
 
@@ -41,6 +42,8 @@ module tfu_fetch_arbiter
   logic [NUM_SLICES-1:0] masked;
   logic [NUM_SLICES-1:0] grant;
   logic [SLICE_BITS-1:0] grant_index;
+  logic [NUM_SLICES-1:0] granted;
+  logic [SLICE_BITS-1:0] granted_index;
   logic [ENTRY_BITS-1:0] granted_entry;
 
   // --------------------------------------------------------------------------
@@ -75,27 +78,24 @@ module tfu_fetch_arbiter
   // Round robin
   // --------------------------------------------------------------------------
 
-  assign requesting = (credits != '0) ? queue_not_empty : '0;
-
+  // A grant is registered and pops its queue one cycle later, so a queue
+  // granted last cycle still counts the entry being popped and must hold
+  // two to be granted again.
   always_comb begin
-    for (int slice = 0; slice < NUM_SLICES; slice++)
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      requesting[slice] = credits != '0 && (granted[slice] ? queue_several[slice] : queue_not_empty[slice]);
       after_last[slice] = slice > int'(last_grant);
+    end
   end
 
   assign masked = requesting & after_last;
   assign grant  = (masked != '0) ? (masked & -masked) : (requesting & -requesting);
   assign spend  = grant != '0;
 
-  assign queue_pop = grant;
-
-  // one-hot select
   always_comb begin
-    grant_index   = '0;
-    granted_entry = '0;
-    for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      grant_index   = grant_index   | (grant[slice] ? SLICE_BITS'(slice) : '0);
-      granted_entry = granted_entry | (grant[slice] ? queue_head[slice*ENTRY_BITS +: ENTRY_BITS] : '0);
-    end
+    grant_index = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      grant_index = grant_index | (grant[slice] ? SLICE_BITS'(slice) : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -106,6 +106,30 @@ module tfu_fetch_arbiter
   end
 
   // --------------------------------------------------------------------------
+  // Grant register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      granted <= '0;
+    else
+      granted <= grant;
+  end
+
+  always_ff @(posedge clk) begin
+    granted_index <= grant_index;
+  end
+
+  assign queue_pop = granted;
+
+  // one-hot select
+  always_comb begin
+    granted_entry = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      granted_entry = granted_entry | (granted[slice] ? queue_head[slice*ENTRY_BITS +: ENTRY_BITS] : '0);
+  end
+
+  // --------------------------------------------------------------------------
   // Pick register
   // --------------------------------------------------------------------------
 
@@ -113,11 +137,11 @@ module tfu_fetch_arbiter
     if (!rst_n)
       pick_valid <= 1'b0;
     else
-      pick_valid <= spend;
+      pick_valid <= granted != '0;
   end
 
   always_ff @(posedge clk) begin
-    pick_tag <= {grant_index, granted_entry[ENTRY_BITS-1 -: SLOT_BITS]};
+    pick_tag <= {granted_index, granted_entry[ENTRY_BITS-1 -: SLOT_BITS]};
     pick_key <= granted_entry[KEY_BITS-1:0];
   end
 

@@ -15,6 +15,7 @@ module tfu_fetch_queue
 
   input  logic                          pop,
   output logic                          not_empty,
+  output logic                          several,
   output logic [SLOT_BITS+KEY_BITS-1:0] head
 );
 
@@ -48,6 +49,7 @@ module tfu_fetch_queue
 
   assign head      = entries[read_pointer];
   assign not_empty = count != '0;
+  assign several   = count > (POINTER_BITS+1)'(1);
 
   // pointers
   always_ff @(posedge clk) begin

@@ -24,9 +24,13 @@ module tfu_request_credits
 
   logic                   take;
   logic [NUM_SLICES-1:0]  credit_returned;
-  logic [CREDIT_BITS-1:0] credits      [NUM_SLICES];
-  logic [CREDIT_BITS-1:0] credits_next [NUM_SLICES];
-  logic [NUM_SLICES-1:0]  lane_has_credit;
+  logic [CREDIT_BITS-1:0] credits       [NUM_SLICES];
+  logic [CREDIT_BITS-1:0] credits_kept  [NUM_SLICES];
+  logic [CREDIT_BITS-1:0] credits_spent [NUM_SLICES];
+  logic [NUM_SLICES-1:0]  credit_kept;
+  logic [NUM_SLICES-1:0]  credit_spent;
+  logic                   ready_kept;
+  logic                   ready_spent;
 
   assign take = req_valid & req_ready;
 
@@ -52,28 +56,39 @@ module tfu_request_credits
   // Sample credits
   // --------------------------------------------------------------------------
 
+  // The credits and the next ready are formed for both values of the take,
+  // and req_valid, which arrives late from the south edge, selects between them.
   for (genvar lane = 0; lane < NUM_SLICES; lane++) begin : g_lane
-    assign credits_next[lane] = credits[lane] - CREDIT_BITS'(take) + CREDIT_BITS'(credit_returned[lane]);
+    assign credits_kept[lane]  = credits[lane] + CREDIT_BITS'(credit_returned[lane]);
+    assign credits_spent[lane] = credits[lane] - CREDIT_BITS'(!credit_returned[lane]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         credits[lane] <= CREDIT_BITS'(SAMPLE_CREDITS);
+      else if (take)
+        credits[lane] <= credits_spent[lane];
       else
-        credits[lane] <= credits_next[lane];
+        credits[lane] <= credits_kept[lane];
     end
 
-    assign lane_has_credit[lane] = credits_next[lane] != '0;
+    assign credit_kept[lane]  = credits_kept[lane] != '0;
+    assign credit_spent[lane] = credits_spent[lane] != '0;
   end
 
   // --------------------------------------------------------------------------
   // Ready
   // --------------------------------------------------------------------------
 
+  assign ready_kept  = !hold_requests && (&credit_kept);
+  assign ready_spent = !hold_requests && (&credit_spent);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       req_ready <= 1'b0;
+    else if (take)
+      req_ready <= ready_spent;
     else
-      req_ready <= !hold_requests && (&lane_has_credit);
+      req_ready <= ready_kept;
   end
 
   assign requests_stopped = !req_ready && sample_valid == '0;

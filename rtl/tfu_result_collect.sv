@@ -18,16 +18,13 @@ module tfu_result_collect
   output logic [NUM_SLICES*RESULT_BITS-1:0] res_data
 );
 
-  logic [NUM_SLICES-1:0]             fifo_not_empty;
-  logic [NUM_SLICES-1:0]             fifo_push;
-  logic [NUM_SLICES-1:0]             fifo_pop;
-  logic [NUM_SLICES-1:0]             lane_ready;
-  logic [NUM_SLICES*RESULT_BITS-1:0] fifo_head;
-  logic [NUM_SLICES*RESULT_BITS-1:0] lane_data;
-  logic                              load;
+  logic [NUM_SLICES-1:0] fifo_not_empty;
+  logic [NUM_SLICES-1:0] lane_ready;
+  logic                  all_ready;
+  logic                  load;
 
   // --------------------------------------------------------------------------
-  // Lane FIFOs, bypassed when empty
+  // Lanes, FIFOs bypassed when empty
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < NUM_SLICES; lane++) begin : g_lane
@@ -38,31 +35,24 @@ module tfu_result_collect
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .write     (result_valid[lane]),
-      .push      (fifo_push[lane]),
       .push_data (result_data[LOW +: RESULT_BITS]),
-      .pop       (fifo_pop[lane]),
       .not_empty (fifo_not_empty[lane]),
-      .head      (fifo_head[LOW +: RESULT_BITS])
+      .all_ready (all_ready),
+      .res_valid (res_valid),
+      .res_ready (res_ready),
+      .result    (res_data[LOW +: RESULT_BITS])
     );
 
     assign lane_ready[lane] = fifo_not_empty[lane] | result_valid[lane];
-    assign fifo_pop[lane]   = load & fifo_not_empty[lane];
-    assign fifo_push[lane]  = result_valid[lane] & !(load & !fifo_not_empty[lane]);
-
-    assign lane_data[LOW +: RESULT_BITS] = fifo_not_empty[lane] ? fifo_head[LOW +: RESULT_BITS]
-                                                                : result_data[LOW +: RESULT_BITS];
   end
 
+  assign all_ready = &lane_ready;
+
   // --------------------------------------------------------------------------
-  // Result register
+  // Result valid
   // --------------------------------------------------------------------------
 
-  assign load = (&lane_ready) & (!res_valid | res_ready);
-
-  always_ff @(posedge clk) begin
-    if (load)
-      res_data <= lane_data;
-  end
+  assign load = res_ready ? all_ready : all_ready & !res_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

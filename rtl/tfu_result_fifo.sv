@@ -1,5 +1,5 @@
 // ============================================================================
-// tfu_result_fifo.sv : result FIFO of one lane
+// tfu_result_fifo.sv : result FIFO and result register of one lane
 // ============================================================================
 
 module tfu_result_fifo
@@ -10,20 +10,36 @@ module tfu_result_fifo
   input  logic                   scan_en,
 
   input  logic                   write,
-  input  logic                   push,
   input  logic [RESULT_BITS-1:0] push_data,
-  input  logic                   pop,
   output logic                   not_empty,
-  output logic [RESULT_BITS-1:0] head
+
+  input  logic                   all_ready,
+  input  logic                   res_valid,
+  input  logic                   res_ready,
+  output logic [RESULT_BITS-1:0] result
 );
 
   localparam int DEPTH        = RESULT_CREDITS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [RESULT_BITS-1:0]  entries [DEPTH];
+  logic [RESULT_BITS-1:0]  head;
+  logic [RESULT_BITS-1:0]  lane_data;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic                    load;
+  logic                    result_clk;
+
+  logic [POINTER_BITS-1:0] write_pointer_hold;
+  logic [POINTER_BITS-1:0] write_pointer_load;
+  logic [POINTER_BITS-1:0] read_pointer_load;
+  logic [POINTER_BITS:0]   count_hold;
+  logic [POINTER_BITS:0]   count_load;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
 
   // A result is written at the write pointer even when it bypasses the FIFO.
   // The entry enable then depends only on the slice valid, not on the late
@@ -48,19 +64,53 @@ module tfu_result_fifo
 
   assign head      = entries[read_pointer];
   assign not_empty = count != '0;
+  assign lane_data = not_empty ? head : push_data;
 
-  // pointers
+  // --------------------------------------------------------------------------
+  // Result register
+  // --------------------------------------------------------------------------
+
+  // Every lane forms its own copy of the load, and res_ready, which arrives
+  // late from the south edge, only selects between two values formed from
+  // registers. Synthesis keeps this module whole, so it cannot move res_ready
+  // deeper into the cone.
+  assign load = res_ready ? all_ready : all_ready & !res_valid;
+
+  tfu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= lane_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+
+  // A load pops the head, or takes the write itself when the FIFO is empty.
+  assign write_pointer_hold = write_pointer + POINTER_BITS'(write);
+  assign count_hold         = count + (POINTER_BITS+1)'(write);
+
+  assign write_pointer_load = not_empty ? write_pointer_hold : write_pointer;
+  assign read_pointer_load  = not_empty ? read_pointer + 1'b1 : read_pointer;
+  assign count_load         = not_empty ? count_hold - 1'b1 : count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+    end else if (load) begin
+      write_pointer <= write_pointer_load;
+      read_pointer  <= read_pointer_load;
+      count         <= count_load;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= read_pointer + 1'b1;
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      write_pointer <= write_pointer_hold;
+      count         <= count_hold;
     end
   end
 

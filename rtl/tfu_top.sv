@@ -74,6 +74,7 @@ module tfu_top
   logic [NUM_SLICES*SLOT_BITS-1:0]            fetch_slot;
   logic [NUM_SLICES*KEY_BITS-1:0]             fetch_key;
   logic [NUM_SLICES-1:0]                      queue_not_empty;
+  logic [NUM_SLICES-1:0]                      queue_several;
   logic [NUM_SLICES-1:0]                      queue_pop;
   logic [NUM_SLICES*(SLOT_BITS+KEY_BITS)-1:0] queue_head;
   logic                                       pick_valid;
@@ -190,6 +191,7 @@ module tfu_top
       .fetch_key   (fetch_key[slice*KEY_BITS +: KEY_BITS]),
       .pop         (queue_pop[slice]),
       .not_empty   (queue_not_empty[slice]),
+      .several     (queue_several[slice]),
       .head        (queue_head[slice*(SLOT_BITS+KEY_BITS) +: SLOT_BITS+KEY_BITS])
     );
   end
@@ -200,6 +202,7 @@ module tfu_top
     .l1_credit       (l1_credit),
     .credit_taken    (credit_taken),
     .queue_not_empty (queue_not_empty),
+    .queue_several   (queue_several),
     .queue_head      (queue_head),
     .queue_pop       (queue_pop),
     .pick_valid      (pick_valid),

@@ -45,6 +45,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = tfu_slice
 export SYNTH_HIERARCHICAL = 0
 
+# The result lanes are kept whole so that res_ready stays one select from
+# their registers. Flattened, ABC put it under four levels of the load cone.
+# The slang frontend names each instance's module after its path.
+export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3 4 5 6 7,tfu_result_fifo$$tfu_top.u_result.g_lane[$(lane)].u_fifo)
+
 # The stock FAx1 and HAxp5 map gave ripple carries of 1.3 to 1.9 ns in the
 # drop counter and the block address. Without it ABC maps the adders for
 # delay against the core period, given here since the flow cannot read it

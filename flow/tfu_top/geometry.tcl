@@ -8,6 +8,8 @@
 # for the planned 94 x 188 um slice, and follows the slice's LEF size.
 # Slice origins snap to 0.432 um in x, a common multiple of the site width
 # and the M5 track pitch, so the slice pins stay on track, and to rows in y.
+# The column pitch is rounded down to that grid, since rounding each origin
+# to the nearest step left two channels 0.31 um over their 10 um limit.
 
 proc slice_size {} {
   set master [[ord::get_db] findMaster tfu_slice]
@@ -21,12 +23,20 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+proc column_pitch {} {
+  set width [lindex [slice_size] 0]
+  return [expr {floor(($width + $::env(TOP_CHANNEL_UM)) / 0.432) * 0.432}]
+}
+
+proc column_x {column} {
+  return [expr {[snap $::env(TOP_EDGE_UM) 0.432] + $column * [column_pitch]}]
+}
+
 proc die_size {} {
   lassign [slice_size] width height
   set edge    $::env(TOP_EDGE_UM)
-  set channel $::env(TOP_CHANNEL_UM)
   set spine   $::env(TOP_SPINE_UM)
-  set die_width  [expr {[snap [expr {$edge + 3 * ($width + $channel)}] 0.432] + $width + $edge}]
+  set die_width  [expr {[column_x 3] + $width + $edge}]
   set die_height [expr {[snap [expr {$edge + $height + $spine}] 0.27] + $height + $edge}]
   return [list [format %.3f $die_width] [format %.3f $die_height]]
 }
@@ -36,10 +46,8 @@ proc die_size {} {
 proc slice_place {index} {
   lassign [slice_size] width height
   set edge    $::env(TOP_EDGE_UM)
-  set channel $::env(TOP_CHANNEL_UM)
   set spine   $::env(TOP_SPINE_UM)
-  set column [expr {$index % 4}]
-  set x [snap [expr {$edge + $column * ($width + $channel)}] 0.432]
+  set x [column_x [expr {$index % 4}]]
   if {$index < 4} {
     set y [snap [expr {$edge + $height + $spine}] 0.27]
     set orient R0

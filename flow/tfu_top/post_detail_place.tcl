@@ -6,6 +6,13 @@
 # nets are known once placed, so setup is repaired here with ideal clocks.
 # Setup repair left slews of up to 390 ps on the long nets to the output
 # buffers, so the slew limits are repaired again before legalising.
+# This session starts without the flow's dont-use list, and repair placed
+# x1p5 gates that the list excludes. The list is set again, with the larger
+# scan flops released so that the result registers can drive the wires
+# over the slice row to res_data.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_design -verbose

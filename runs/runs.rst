@@ -1,0 +1,50 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+=====================
+DIKDIK-TFU flow runs
+=====================
+
+1. Runs
+=======
+
+Each flow run that decided something is listed below, with the stage that
+it reached. Setup figures are at SS with 5% derates and 28 ps uncertainty in
+mode func, and hold figures at FF. Figures before routing come from
+placement or global-route parasitic estimates. A record of each run stands
+beside this table where one was written. A dash means that the run did not
+measure the figure.
+
+.. table:: Flow runs
+
+   ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
+   run                  level      stage         WNS (ps)    TNS (ps)     hold (ps)  overflow  DRC    cells um2
+   ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
+   slice place-1        tfu_slice  placement     -140.6      -47,035      -          -         -      -
+   slice place-2        tfu_slice  placement     -9.9        -62          -          -         -      -
+   slice place-3        tfu_slice  placement     -3.7        -16.2        -0.4       0         -      -
+   place-c5005a6b       tfu_slice  placement     -5.7        -15.8        -0.5       0         -      5,234.7
+   place-d3fd3937       tfu_slice  placement     -26.2       -99.6        -0.5       0         -      5,251.8
+   cts-05cc5b48         tfu_slice  clock tree    +0.2        0            +3.6       -         -      5,745.5
+   grt-57e1d24f         tfu_slice  global route  -6.2        -21.0        +8.1       0         -      -
+   final-069a9ffc       tfu_slice  GDS           +0.1        0            -7.3       -         2      5,775.0
+   sign-off 2           tfu_slice  sign-off      +0.08       0            +0.66      -         2      5,775.0
+   top place-1          tfu_top    placement     -1,028      -            -          -         -      -
+   top place-4          tfu_top    placement     -358        -            -          -         -      -
+   top place-5          tfu_top    placement     -217.5      -79,100      -          0         -      -
+   top run 01           tfu_top    placement     -110.3      -5,000       -          0         -      4,610
+   top run 02           tfu_top    placement     -27.5       -51          +1.1       0         -      4,765
+   top run 03           tfu_top    placement     -32.9       -69          +3.3       -         -      4,765
+   ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
+
+The slice's first three placement runs and the top's runs 1, 4 and 5 were
+made before the records were kept, and their figures come from the run
+summaries in the build folder. Slice run ``place-d3fd3937`` is the
+placement that the clock tree was built on, after the SRAM enable change.
+Its worst paths were closed by the repair after the tree. The flow's own
+report of the routed slice (``final-069a9ffc``) shows a 7.3 ps hold miss at
+FF on two endpoints, which the sign-off, with its own extraction, measures
+as +0.66 ps. The top's runs 01 to 03 are on the slice's placed views (run
+01) and its final views (runs 02 and 03). The DRC column counts router
+markers; the KLayout deck found none beyond those stock blocks also have.

@@ -13,11 +13,37 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 
 ![placed top](runs/tfu_top_placed.png)
 
-STATUS_PLACEHOLDER
+The slice is routed, streamed and through the whole sign-off, which ends
+**SIGNOFF OPEN** on two listed items (two M4 spacing markers where stacked
+SRAMs abut, and 68 ps of clock slew at five pins of one leaf). The top is
+placed on the slice's own views within the 47 ps target, but its clock tree,
+routing, GDS and sign-off are not done. **DIKDIK-TFU is not signed off.**
+The open items stand in `signoff/pending` with their figures, and the runs
+behind every figure below are recorded in `runs/`.
 
 ## Targets and results
 
-TARGETS_PLACEHOLDER
+The requirements' targets are listed below against what has been measured,
+with the run that measured each.
+
+| target | required | measured | run |
+|---|---|---|---|
+| hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
+| hit latency | at most 12 cycles | 10 alone, 11 sustained | testbench `test=workload` |
+| core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +0.08 ps, hold +0.66 ps (SS, TT, FF) | sign-off of `tfu_slice` |
+| | | top: -32.9 ps at placement, routed timing not run | `runs/tfu_top-03-place.rst` |
+| hold at FF | met | slice met; top not run | sign-off of `tfu_slice` |
+| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.31% VDD, 0.34% VSS at the workload's power; top not run | sign-off of `tfu_slice` |
+| SLVT share | at most 35% of cells | slice 16.3%, top 4.2%, all levels 15.5% (placed) | `scripts/check_targets.py` |
+| slice shape | 1:2, 53% start | core 103.4 x 206.8 um, 53.6% placed | `runs/tfu_slice-03-final.rst` |
+| top floorplan | near square, channels at most 10 um | 468.2 x 497.9 um die, 9.67 um channels | `runs/tfu_top-02-place.rst` |
+| routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
+| scan | full scan | slice 4 chains (944, 945, 945, 945), top 37 chains, every chain shifted | `scripts/scan_shift.sh` on placed netlists |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, RTL and slice netlists | testbench `test=mbist`, sign-off gatesim |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 36,268 synthesized, 44,211 placed; top about 25,500 placed | sign-off of `tfu_slice`, `runs/tfu_top-02-place.rst` |
+
+Figures from placement rest on parasitic estimates, and the SRAM has only a
+typical timing and power view, so figures that include it are estimates.
 
 ## Use
 
@@ -37,6 +63,16 @@ levels. Other targets:
 | `make slice-place`     | slice flow through detailed placement                    |
 | `make top-place`       | top flow through detailed placement                      |
 
+Three scripts of the project's own cover what `signoff` does not judge.
+Each ends with `N passed, N failed` and fails on any missing input.
+
+| target | script | checks |
+|---|---|---|
+| `make scan-shift LEVEL=tfu_slice` or `tfu_top` | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of the level's netlist |
+| `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics |
+| `make check-targets` | `scripts/check_targets.py` | floorplan, Vt mix, clock trees and the IR sum of both levels |
+| `make check-x` | `scripts/check_x.sh` | no control output unknown after reset (Icarus, four-state) |
+
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator,
 Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur` package.
@@ -52,3 +88,11 @@ Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur` package.
 | `doc/design_review.rst`   | review findings and what covers each                 |
 | `doc/integration.rst`     | notes for chip integration                           |
 | `runs/`                   | the table of runs and their records                  |
+
+## Status
+
+The RTL is not frozen yet. The slice's layout is current with the RTL; the
+top's RTL changed after its placement runs for timing, and the top has not
+been taken past placement. `make signoff` does not exist yet: the slice is
+built by `make slice-final slice-abstract` and signed off by
+`signoff run signoff/tfu_slice.toml`.
