@@ -268,13 +268,18 @@ taken only when every lane holds a sample credit. ``req_ready`` is a register
 computed from the next credit counts. The result of lane k goes to the lane's
 result FIFO, or straight to the result register when the FIFO is empty. The
 result register takes all eight lanes together, when every lane has a result.
+Each lane's part of the result register sits in its FIFO module, which forms
+its own load, so that ``res_ready`` only selects between two loads formed
+ahead of it.
 
 6.2 Block fetch and return
 --------------------------
 
 Each slice's fetches enter a four-entry queue in the top, which never
 overflows because a slice has at most four fetches outstanding. A round-robin
-arbiter sends one fetch per cycle while a credit is held. The top computes
+arbiter sends one fetch per cycle while a credit is held. Its grant is
+registered, and the queue is popped and the request sent one cycle later,
+which keeps the queues' counts off the path to the address. The top computes
 the block address from the key and the map's BASE, LOG2_SIZE and FORMAT. The
 return is registered and driven to the slice that its tag names. Dropped
 returns are counted in DROPPED. From a core reset until the first
@@ -380,7 +385,8 @@ Clock gates are ``ICGx*`` cells behind the wrapper ``tfu_clock_gate``, with
 the test enable tied to ``scan_en``. Gated groups: the decoder's held, setup
 and row stages (three gates, which save about 520 hold multiplexers on
 registers that hold for four cycles), the filter, each tag entry's key
-register, each SRAM, the MBIST datapath and the descriptors.
+register, each SRAM, the MBIST datapath, the descriptors, each entry of the
+top's result FIFOs and fetch queues, and each lane's result register.
 
 10. Verification
 ================
