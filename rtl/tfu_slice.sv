@@ -5,7 +5,7 @@
 module tfu_slice
   import tfu_pkg::*;
 #(
-  parameter int TAG_ENTRIES = 32
+  parameter int TAG_ENTRIES = 16
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
