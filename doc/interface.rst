@@ -277,7 +277,9 @@ are cleared when a run starts.
 -------------------------------------
 
 A write to a BASE or CONFIG register, or a write of 1 to MBIST_START, first
-quiesces the unit. ``req_ready`` is held at 0 from a request boundary until
+quiesces the unit. ``req_ready`` falls at most 16 ``clk`` cycles after the
+setup phase of the access, whatever the traffic, and is held at 0 from that
+request boundary until
 every request taken before it has left the slices and no block fetch is
 outstanding. Results of those requests may still wait at ``res_data``. The
 new value is then applied, every cached block is invalidated, and only then

@@ -408,8 +408,10 @@ one-block-per-cycle return full.
    =================================  ===============================================
    run                                what it shows
    =================================  ===============================================
-   test=workload                      hit throughput and latency, then the peak
-                                      workload with the return busy share
+   test=workload                      hit throughput and latency, a request
+                                      taken in every cycle, a descriptor write
+                                      and MBIST start under sustained hits, then
+                                      the peak workload with the return busy share
    test=random, seeds 1 to 3          random traffic over every map type, format
                                       and ETC2 mode, ``res_ready`` toggling, returns
                                       out of order
