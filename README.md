@@ -7,7 +7,7 @@ cycle on hits, in ASAP7 at 1.06 GHz. It is built as one hardened slice,
 `tfu_slice`, placed eight times, and a top level, `tfu_top`, that holds the
 APB registers, the fetch arbiter and return path, MBIST control and the
 shader core's two-stage 512-bit load-return bus. Each slice folds the four
-taps of a footprint across map edges, looks them up in a 32-entry tag array,
+taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
@@ -91,8 +91,10 @@ Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur` package.
 
 ## Status
 
-The RTL is not frozen yet. The slice's layout is current with the RTL; the
-top's RTL changed after its placement runs for timing, and the top has not
-been taken past placement. `make signoff` does not exist yet: the slice is
+The RTL is not frozen yet. The slice's layout figures above come from the
+runs with ``TAG_ENTRIES`` at 32. The parameter was then set to 16, the
+accepted value nearest the 26,000-cell estimate, and the testbench, coverage
+and mutants pass at 16; its layout at 16 entries is not recorded yet. The top
+has not been taken past placement. `make signoff` does not exist yet: the slice is
 built by `make slice-final slice-abstract` and signed off by
 `signoff run signoff/tfu_slice.toml`.
