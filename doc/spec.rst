@@ -36,9 +36,9 @@ slice (16 to 32). Its default in the RTL is the value used, and it is never
 overridden at an instance. The decoded-block SRAMs keep 32 block slots
 whatever its value. The first synthesis of the slice with 32 entries counted
 36,268 logic cells (39,317 with buffers), against an estimate of 26,000, so
-the parameter is set to 16, the accepted value nearest the estimate. The
-count at 16 entries is given in the record of the slice's first run at that
-size.
+the parameter is set to 16, the accepted value nearest the estimate. At 16
+entries the synthesis counts 32,932 logic cells (35,739 with buffers) and
+3,341 registers.
 
 2. Slice
 ========

@@ -40,7 +40,7 @@ with the run that measured each.
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
 | scan | full scan | slice 4 chains (944, 945, 945, 945), top 37 chains, every chain shifted | `scripts/scan_shift.sh` on placed netlists |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, RTL and slice netlists | testbench `test=mbist`, sign-off gatesim |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 36,268 synthesized, 44,211 placed; top about 25,500 placed | sign-off of `tfu_slice`, `runs/tfu_top-02-place.rst` |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 32,932 synthesized at 16 entries (36,268 at 32, 44,211 placed); top about 25,500 placed | sign-off of `tfu_slice`, `runs/tfu_top-02-place.rst` |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
