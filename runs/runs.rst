@@ -30,6 +30,7 @@ measure the figure.
    grt-57e1d24f         tfu_slice  global route  -6.2        -21.0        +8.1       0         -      -
    final-069a9ffc       tfu_slice  GDS           +0.1        0            -7.3       -         2      5,775.0
    sign-off 2           tfu_slice  sign-off      +0.08       0            +0.66      -         2      5,775.0
+   close-16             tfu_slice  global route  -24.4       -            -          0         -      -
    top place-1          tfu_top    placement     -1,028      -            -          -         -      -
    top place-4          tfu_top    placement     -358        -            -          -         -      -
    top place-5          tfu_top    placement     -217.5      -79,100      -          0         -      -
@@ -48,3 +49,8 @@ FF on two endpoints, which the sign-off, with its own extraction, measures
 as +0.66 ps. The top's runs 01 to 03 are on the slice's placed views (run
 01) and its final views (runs 02 and 03). The DRC column counts router
 markers; the KLayout deck found none beyond those stock blocks also have.
+
+Run ``close-16`` is the first build at 16 tag entries (a smaller slice,
+102.2 x 203.6 um), with the clock fix of record 05. It was stopped in
+detailed routing, so no routed or signed-off slice at 16 entries exists
+yet.

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : SRAM clocks, port budgets and repair after the tree
+# post_cts.tcl : leaf splits, SRAM clocks and repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,6 +9,66 @@ set dbu   [$block getDbUnitsPerMicron]
 # exists once the tree is built, so the SDC is read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# ============================================================================
+# Long leaves
+# ============================================================================
+
+# The tree builder can leave a few registers of a gated group on a leaf
+# driver far from them (five flops 80 um away read 68 ps of clock slew at
+# TT). Registers beyond leaf_reach from their driver are moved behind a
+# buffer of their own, halfway between the driver and their centre. This
+# runs before the SRAM clocks are hung, since it moves register arrivals.
+set leaf_reach  45.0
+set leaf_buffer BUFx12f_ASAP7_75t_L
+
+set long_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    lappend long_leaves [list $net $far]
+  }
+}
+
+foreach leaf $long_leaves {
+  lassign $leaf net far
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set middle_x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+  set middle_y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  set net_name [$net getName]
+
+  insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location [list $middle_x $middle_y] \
+    -buffer_name clkbuf_split -net_name clknet_split
+  [[lindex $far 0] getNet] setSigType CLOCK
+
+  puts [format "Long leaf %-44s %2d registers moved to a buffer at %6.1f %6.1f um" \
+    $net_name [llength $far] $middle_x $middle_y]
+}
+
 estimate_parasitics -placement
 
 # ============================================================================
