@@ -94,7 +94,10 @@ Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur` package.
 The RTL is not frozen yet. The slice's layout figures above come from the
 runs with ``TAG_ENTRIES`` at 32. The parameter was then set to 16, the
 accepted value nearest the 26,000-cell estimate, and the testbench, coverage
-and mutants pass at 16; its layout at 16 entries is not recorded yet. The top
+and mutants pass at 16. A first layout build at 16 entries reached global
+route and was stopped in detailed routing (run ``close-16`` in ``runs/``),
+so no routed slice at 16 entries exists yet, and the top must be placed
+again on its smaller LEF. The top
 has not been taken past placement. `make signoff` does not exist yet: the slice is
 built by `make slice-final slice-abstract` and signed off by
 `signoff run signoff/tfu_slice.toml`.
