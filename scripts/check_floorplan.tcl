@@ -272,9 +272,14 @@ if {$level eq "slice" && $count == [dict get $target macro_count]} {
       lappend east_edge [$box xMin]
     }
 
-    # a row beside a macro must be empty or long enough to take a tap
-    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
-                      [expr {[$core yMax] - [$box yMax]}]] {
+    # A row beside a macro must be empty or long enough to take a tap. A
+    # strip above it thinner than one row holds no row at all.
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set above [expr {[$core yMax] - [$box yMax]}]
+    if {$above < $row_height} {
+      set above 0
+    }
+    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] $above] {
       if {$gap > 0 && [microns $gap] < [dict get $target short_row]} {
         lappend problems [format "%s leaves a %.2f um strip at the core edge" [$inst getName] [microns $gap]]
       }

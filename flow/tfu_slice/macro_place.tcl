@@ -40,10 +40,38 @@ set master [[dict get $srams 0] getMaster]
 set width  [$master getWidth]
 set height [$master getHeight]
 
+# The macro's M4 pins lie on the track grid only for some heights of its
+# flipped top edge. The upper pair is therefore lowered by up to one M4
+# pitch onto the grid, which leaves a strip too thin for a row above it.
+# Off the grid, the router found no access to 2,000 pins of that pair.
+set m4     [[ord::get_db_tech] findLayer M4]
+set tracks [$block findTrackGrid $m4]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
+
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set pin_offset [expr {$height - ([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  break
+}
+
+# The lower SRAM of each column stands a gap below the upper one. Abutted,
+# the router's access to rd_out[0], 48 nm from the shared edge, breaks the
+# M4 spacing to the upper macro's obstruction. The gap is one M4 pitch
+# plus the M4 spacing, rounded up to whole pitches to stay on the grid.
+set stack_gap [expr {int(ceil(double([$m4 getPitch] + [$m4 getSpacing]) / $track_pitch)) * $track_pitch}]
+
 set west_x  [$core xMin]
 set east_x  [expr {[$core xMax] - $width}]
 set upper_y [expr {[$core yMax] - $height}]
-set lower_y [expr {[$core yMax] - 2 * $height}]
+set upper_y [expr {$upper_y - ($upper_y + $pin_offset - $track_origin) % $track_pitch}]
+set lower_y [expr {$upper_y - $stack_gap - $height}]
+set lower_y [expr {$lower_y - ($lower_y + $pin_offset - $track_origin) % $track_pitch}]
 
 # Taps 0 and 1 meet in the filter's first horizontal blend, and so do taps 2
 # and 3. Each pair faces itself across the channel, and the lower pair is
@@ -65,6 +93,8 @@ dict for {tap inst} $srams {
 }
 
 puts [format "SRAM channel %.3f um" [expr {double($east_x - $west_x - $width) / $dbu}]]
+puts [format "SRAM stack gap %.3f um, upper pair %.3f um below the core edge" \
+  [expr {double($upper_y - $lower_y - $height) / $dbu}] [expr {double([$core yMax] - $upper_y - $height) / $dbu}]]
 
 # ============================================================================
 # Keep-outs
