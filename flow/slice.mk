@@ -43,9 +43,15 @@ SLICE_CTS_KEY       := $(call slice_key,$(SLICE_PLACE_KEY),$(addprefix $(SLICE_H
 SLICE_GRT_KEY       := $(call slice_key,$(SLICE_CTS_KEY),$(addprefix $(SLICE_HOOKS)/,pre_global_route.tcl global_route_report.tcl))
 SLICE_ROUTE_KEY     := $(call slice_key,$(SLICE_GRT_KEY),)
 SLICE_FINAL_KEY     := $(call slice_key,$(SLICE_ROUTE_KEY),)
-SLICE_ABSTRACT_KEY  := $(call slice_key,$(SLICE_FINAL_KEY),$(SLICE_HOOKS)/abstract.tcl)
+SLICE_ECO_KEY       := $(call slice_key,$(SLICE_FINAL_KEY),$(SLICE_HOOKS)/eco.tcl)
+SLICE_ABSTRACT_KEY  := $(call slice_key,$(SLICE_ECO_KEY),$(SLICE_HOOKS)/abstract.tcl)
 
 slice_stamp = $(SLICE_RESULTS)/$(1)-$(2).stamp
+
+# The ECO stage writes a flow variant of its own, from which the final
+# report, the GDS and the views are made.
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/tfu_slice/eco
+slice_eco_stamp   = $(SLICE_ECO_RESULTS)/eco-$(1).stamp
 
 SLICE_SUMMARY    = $(SLICE_WORK)/summary-place-$(SLICE_PLACE_KEY).txt
 SLICE_STAGE_SUMMARY = $(SLICE_WORK)/summary-$(1)-$(2).txt
@@ -58,7 +64,7 @@ SLICE_REPORT_ENV = SLICE_SUMMARY=$(SLICE_SUMMARY) \
 # ============================================================================
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts
-.PHONY: slice-global-route slice-route slice-final slice-abstract
+.PHONY: slice-global-route slice-route slice-final slice-eco slice-abstract
 .PHONY: slice-check-place slice-check-floorplan slice-early
 
 slice-synth:        $(call slice_stamp,synth,$(SLICE_SYNTH_KEY))
@@ -69,7 +75,8 @@ slice-cts:          $(call slice_stamp,cts,$(SLICE_CTS_KEY)) $(call SLICE_STAGE_
 slice-global-route: $(call slice_stamp,grt,$(SLICE_GRT_KEY))
 slice-route:        $(call slice_stamp,route,$(SLICE_ROUTE_KEY))
 slice-final:        $(call slice_stamp,final,$(SLICE_FINAL_KEY)) $(call SLICE_STAGE_SUMMARY,final,$(SLICE_FINAL_KEY))
-slice-abstract:     $(call slice_stamp,abstract,$(SLICE_ABSTRACT_KEY))
+slice-eco:          $(call slice_eco_stamp,$(SLICE_ECO_KEY))
+slice-abstract:     $(call slice_eco_stamp,abstract-$(SLICE_ABSTRACT_KEY))
 
 $(SLICE_SRAM_FAST_LIB): $(SLICE_SRAM_LIB)
 	mkdir -p $(dir $@)
@@ -148,11 +155,24 @@ $(call SLICE_STAGE_SUMMARY,final,$(SLICE_FINAL_KEY)): $(call slice_stamp,final,$
 # and the clock insertion that the top balances its slice pins by.
 SLICE_VIEWS = $(SLICE_WORK)/views
 
-$(call slice_stamp,abstract,$(SLICE_ABSTRACT_KEY)): $(call slice_stamp,final,$(SLICE_FINAL_KEY))
-	rm -f $(SLICE_RESULTS)/abstract-*.stamp
+# Threshold swaps on the routed slice, then the final report and the GDS
+# of the variant
+$(call slice_eco_stamp,$(SLICE_ECO_KEY)): $(call slice_stamp,final,$(SLICE_FINAL_KEY))
+	rm -f $(SLICE_ECO_RESULTS)/eco-*.stamp
+	mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+	SLICE_ECO_INPUT=$(SLICE_RESULTS) SLICE_ECO_OUTPUT=$(SLICE_ECO_RESULTS) \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call slice_report,eco,$(SLICE_ECO_RESULTS)/6_final.odb,$(SLICE_WORK)/summary-eco-$(SLICE_ECO_KEY).txt.tmp,SLICE_REPORT_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef)
+	mv $(SLICE_WORK)/summary-eco-$(SLICE_ECO_KEY).txt.tmp $(SLICE_WORK)/summary-eco-$(SLICE_ECO_KEY).txt
+	echo $(SLICE_ECO_KEY) > $@
+
+$(call slice_eco_stamp,abstract-$(SLICE_ABSTRACT_KEY)): $(call slice_eco_stamp,$(SLICE_ECO_KEY))
+	rm -f $(SLICE_ECO_RESULTS)/eco-abstract-*.stamp
 	for corner in slow fast typical; do \
 	  SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) \
-	    $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
+	    $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(SLICE_HOOKS)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 	cat $(SLICE_VIEWS)/tfu_slice_insertion_*.txt > $(SLICE_VIEWS)/tfu_slice_insertion.txt
 	echo $(SLICE_ABSTRACT_KEY) > $@

@@ -17,6 +17,7 @@ SIGNOFF = Path(os.environ.get("TARGETS_SIGNOFF", ROOT / "build/signoff"))
 LEVELS = {
     "tfu_slice": {
         "results": "build/flow_slice/results/asap7/tfu_slice/base",
+        "final": "build/flow_slice/results/asap7/tfu_slice/eco",
         "config": "flow/tfu_slice/config.mk",
         "floorplan": "slice",
         "sdc": "constraints/tfu_slice_func.sdc",
@@ -172,8 +173,11 @@ def measure(level, settings):
     # A later stage older than the placed database is left from an earlier run.
     placed = results / "3_place.odb"
     floor = placed.stat().st_mtime if placed.exists() else 0
+    # The slice's last stage is its ECO variant.
+    folders = {name: results for name in STAGES}
+    folders["6_final.odb"] = ROOT / settings.get("final", settings["results"])
     stage = next((name for name in STAGES
-                  if (results / name).exists() and (results / name).stat().st_mtime >= floor), None)
+                  if (folders[name] / name).exists() and (folders[name] / name).stat().st_mtime >= floor), None)
     if stage is None:
         report(False, f"{level} cells", f"no database in {settings['results']}")
         return None
@@ -185,7 +189,7 @@ def measure(level, settings):
     script = WORK / "measure.tcl"
     script.write_text(MEASURE)
     status, text = run(["openroad", "-exit", "-no_init", str(script)], WORK / f"{level}_measure.log",
-                       env={"TARGET_ODB": str(results / stage), "TARGET_TREE": "1" if tree else "0",
+                       env={"TARGET_ODB": str(folders[stage] / stage), "TARGET_TREE": "1" if tree else "0",
                             "TARGET_SDC": settings["sdc"], "TARGET_LIBS": " ".join(libraries),
                             "TARGET_SPEF": str(spef) if stage == "6_final.odb" and spef.exists() else ""})
     counts = re.search(r"^TARGET cells (\d+) slvt (\d+)$", text or "", re.M)

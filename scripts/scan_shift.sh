@@ -40,10 +40,13 @@ for tool in openroad iverilog vvp python3 timeout; do
 done
 [ -d "${FLOW_HOME:-}/platforms/asap7/verilog/stdcell" ] || { fail "tools: FLOW_HOME has no ASAP7 cell models"; finish; }
 
-# The final database once the flow has written it, the placed one until
-# then. A final database older than the placed one is from an earlier run.
+# The final database once the flow has written it (the ECO variant where
+# there is one), the placed one until then. A final database older than
+# the placed one is from an earlier run.
 database() {
-  if [ -f "$1/6_final.odb" ] && [ ! "$1/6_final.odb" -ot "$1/3_place.odb" ]; then
+  if [ -f "$1/../eco/6_final.odb" ] && [ ! "$1/../eco/6_final.odb" -ot "$1/3_place.odb" ]; then
+    echo "$1/../eco/6_final.odb"
+  elif [ -f "$1/6_final.odb" ] && [ ! "$1/6_final.odb" -ot "$1/3_place.odb" ]; then
     echo "$1/6_final.odb"
   else
     echo "$1/3_place.odb"

@@ -7,8 +7,8 @@ design  = "designs/tfu_slice.json"
 
 [files]
 synth = "build/flow_slice/results/asap7/tfu_slice/base/1_2_yosys.v"
-odb   = "build/flow_slice/results/asap7/tfu_slice/base/6_final.odb"
-gds   = "build/flow_slice/results/asap7/tfu_slice/base/6_final.gds"
+odb   = "build/flow_slice/results/asap7/tfu_slice/eco/6_final.odb"
+gds   = "build/flow_slice/results/asap7/tfu_slice/eco/6_final.gds"
 
 # ============================================================================
 # Macros
