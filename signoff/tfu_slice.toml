@@ -52,6 +52,11 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "kept in the slice's specified port list for scan; the slice has no reset synchroniser that it would bypass"
 
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_slot[4]"]
+reason = "the L1 tag carries a 5-bit slot field (interface section 1), and the 16-entry tag array uses slots 0 to 15 only"
+
 # ============================================================================
 # Port budgets
 # ============================================================================
