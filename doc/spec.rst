@@ -418,7 +418,8 @@ one-block-per-cycle return full.
    test=corners                       fold corners and edges at 4, 8 and 2,048
                                       texels, returns at the least round trip
    test=core_reset                    ``rst_n`` alone in mid-traffic with credits
-                                      spent, stale returns, first credit at edge 5
+                                      spent, stale returns, first credit at edge 5,
+                                      and a 20 ns reset under sustained hits
    test=apb_reset                     ``presetn`` alone in each cycle of an access,
                                       and during a quiesce with ``res_ready`` low
    test=both_resets, seed 4           both resets together from a random state
@@ -440,3 +441,20 @@ reset). Both sides of the crossing are reset by the same combined reset, and
 the APB side holds its request toggle at 0 for at least two ``pclk`` edges,
 so the core side sees no request edge in the extra cycle and no port
 behaviour can show the change. It stays listed here as a known survivor.
+
+The slice's sign-off run of the 16-entry layout (``runs/tfu_slice-06``)
+drew two more survivors, and a reset under sustained hits was added to
+``test=core_reset`` for them. Both still survive, and neither changes a
+port in any cycle of the twelve runs:
+
+- Mutant 23 leaves ``texel_valid`` of the cache without its reset. The
+  register ahead of it, ``lookup_valid``, is reset at the same edge, so the
+  two designs differ only at a slice's first reset edge. The slice's reset
+  is a register of the synchronised core reset, which holds it for at
+  least two edges, and by the second one the filter's valid bits are reset
+  and drop the extra value. A slice reset of one edge would show it, and
+  the top never makes one.
+- Mutant 90 holds the tag head's ``lookup_enable`` at 1. It drives only the
+  SRAMs' enable, so the SRAMs read in more cycles, and the texel register
+  loads only one edge after a read that the tag stage asked for. Only the
+  SRAM clock activity, and so the power figure, shows the change.
