@@ -389,8 +389,11 @@ Clock gates are ``ICGx*`` cells behind the wrapper ``tfu_clock_gate``, with
 the test enable tied to ``scan_en``. Gated groups: the decoder's held, setup
 and row stages (three gates, which save about 520 hold multiplexers on
 registers that hold for four cycles), the filter, each tag entry's key
-register, each SRAM, the MBIST datapath, the descriptors, each entry of the
-top's result FIFOs and fetch queues, and each lane's result register.
+register, each SRAM, the MBIST datapath, the descriptors, and each entry of
+the top's result FIFOs and fetch queues. Each lane's result register loads
+through an enable instead, because a gate's clock comes about 200 ps ahead
+of its registers, and the load decision starts at the slices' result valid
+and ends on ``res_ready`` late in the cycle.
 
 10. Verification
 ================

@@ -29,7 +29,6 @@ module tfu_result_fifo
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
   logic                    load;
-  logic                    result_clk;
 
   logic [POINTER_BITS-1:0] write_pointer_hold;
   logic [POINTER_BITS-1:0] write_pointer_load;
@@ -76,15 +75,14 @@ module tfu_result_fifo
   // deeper into the cone.
   assign load = res_ready ? all_ready : all_ready & !res_valid;
 
-  tfu_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result <= lane_data;
+  // The register loads through an enable, not a clock gate. A gate's clock
+  // comes about 200 ps ahead of the registers it drives, and this enable,
+  // which starts at the slices' result valid, missed setup there by 160 ps
+  // at SS.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      result <= lane_data;
+    end
   end
 
   // --------------------------------------------------------------------------
