@@ -180,9 +180,9 @@ $(call slice_eco_stamp,abstract-$(SLICE_ABSTRACT_KEY)): $(call slice_eco_stamp,$
 # Layout pictures of the run records, from the placement summary and from
 # the final database in a session without a display.
 .PHONY: slice-pictures
-slice-pictures: $(call slice_stamp,final,$(SLICE_FINAL_KEY))
+slice-pictures: $(call slice_eco_stamp,$(SLICE_ECO_KEY))
 	cp $(SLICE_WORK)/slice_placed.png runs/tfu_slice_placed.png
-	SLICE_RENDER_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_RENDER_PNG=$(abspath runs/tfu_slice_routed.png) \
+	SLICE_RENDER_ODB=$(SLICE_ECO_RESULTS)/6_final.odb SLICE_RENDER_PNG=$(abspath runs/tfu_slice_routed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(SLICE_HOOKS)/render_routed.tcl
 
 # ============================================================================
