@@ -57,6 +57,22 @@ mutants:
 -include flow/top.mk
 
 # ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff handoff
+
+# Both levels to GDS, both sign-off runs and the own checks, outside CI.
+# Every step runs, and the target fails if any of them did.
+signoff:
+	SIGNOFF_JOBS=$(JOBS) bash scripts/signoff_all.sh
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level into build/handoff,
+# from layouts already built
+handoff:
+	bash scripts/handoff.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

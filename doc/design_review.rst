@@ -54,12 +54,12 @@ specification carries, and the test or run that covers it. A run marked
                                                                 re-derived after the first IR runs.         (limit 0.5%); top *open*
    DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
                     so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
-   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     routed slice sign-off: setup and hold
-                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   met at SS, TT and FF in every mode
-                    two places.
-   DR-11  minor     An ``ICGx1`` into a 22-flop key register    Gates sized or their groups buffered by     sign-off ``clocks`` on the routed
-                    gives 90 ps of clock slew.                  the tree.                                   slice: 5 of 3,779 clock pins at 68.4
-                                                                                                            ps, listed in ``signoff/pending``
+   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     slice sign-off of run 06: setup +1.7
+                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   ps and hold +1.1 ps at SS, TT and FF
+                    two places.                                                                             in every mode
+   DR-11  minor     An ``ICGx1`` into a 22-flop key register    Gates sized or their groups buffered by     sign-off ``clocks`` of run 06: worst
+                    gives 90 ps of clock slew.                  the tree; long leaves split.                clock-pin slew 32.5 ps at TT (limit
+                                                                                                            60 ps)
    DR-12  minor     Without a stated L1 latency the block       L1 model latency fixed at 16 cycles,        bench ``test=workload`` prints the
                     return can't be shown full.                 within what 32 blocks in flight cover.      return's busy share
    DR-13  serious   A 64-bit block at 0x1008 is returned in     Requests carry the 16-byte aligned          bench ``test=random`` (formats 0, 1

@@ -6,6 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TOP_BUILD   ?= build/flow_top
 TOP_CORES   := 4
+
+# Detailed routing runs alone and takes most of the time, so it gets more
+# threads. Its result repeats at a fixed count.
+TOP_ROUTE_CORES := 8
 TOP_RESULTS  = $(TOP_BUILD)/results/asap7/tfu_top/base
 TOP_STAMPS   = $(TOP_BUILD)/stamps
 
@@ -16,6 +20,8 @@ TOP_SLICE_VIEWS    ?= $(CURDIR)/build/flow_slice/views
 TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/tfu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/tfu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/tfu_slice_fast.lib
+TOP_SLICE_INSERTION ?= $(TOP_SLICE_VIEWS)/tfu_slice_insertion.txt
+TOP_SLICE_GDS      ?= $(CURDIR)/build/flow_slice/results/asap7/tfu_slice/eco/6_final.gds
 
 # The platform's DONT_USE_CELLS overrides a design's, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and so is kept out of synthesis.
@@ -29,6 +35,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   SLICE_LEF=$(TOP_SLICE_LEF) \
   SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) \
   SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+  SLICE_INSERTION=$(TOP_SLICE_INSERTION) \
+  SLICE_GDS=$(TOP_SLICE_GDS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # ----------------------------------------------------------------------------
@@ -47,7 +55,12 @@ TOP_KEY_FLOORPLAN = $(call top_key,$(TOP_KEY_SYNTH),$(addprefix $(TOP_HOOKS)/,ge
   $(wildcard $(TOP_SLICE_LEF)))
 TOP_KEY_PLACE = $(call top_key,$(TOP_KEY_FLOORPLAN),$(addprefix $(TOP_HOOKS)/,lrb_place.tcl \
   scan_stitch.tcl post_global_place.tcl post_detail_place.tcl))
-TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/post_cts.tcl)
+TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
+  $(wildcard $(TOP_SLICE_INSERTION)))
+TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS),$(TOP_HOOKS)/pre_global_route.tcl)
+TOP_KEY_ROUTE = $(call top_key,$(TOP_KEY_GRT) $(TOP_ROUTE_CORES),)
+TOP_KEY_FINAL = $(call top_key,$(TOP_KEY_ROUTE),$(TOP_HOOKS)/pre_final_report.tcl \
+  $(wildcard $(TOP_SLICE_GDS)))
 
 # Run a stage when its key differs from the one stored by its last run. The
 # flow's do- targets skip its own date checks, which the port list of the
@@ -67,7 +80,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-report top-bumps top-early top-early-placed
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final
+.PHONY: top-report top-bumps top-early top-early-placed
 
 top-synth:
 	$(call top_stage,synth,$(TOP_KEY_SYNTH),do-yosys-canonicalize do-yosys)
@@ -80,6 +94,15 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_KEY_CTS),do-cts)
+
+top-global-route: top-cts
+	$(call top_stage,grt,$(TOP_KEY_GRT),do-5_1_grt)
+
+top-route: top-global-route
+	$(call top_stage,route,$(TOP_KEY_ROUTE),NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_KEY_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # ----------------------------------------------------------------------------
 # Placed timing by mode, congestion and the placement picture

@@ -22,7 +22,7 @@ model = ["tb/fakeram7_64x256.sv"]
 [[macro]]
 name = "tfu_slice"
 lef  = "build/flow_slice/views/tfu_slice.lef"
-gds  = "build/flow_slice/results/asap7/tfu_slice/base/6_final.gds"
+gds  = "build/flow_slice/results/asap7/tfu_slice/eco/6_final.gds"
 lib  = { slow = "build/flow_slice/views/tfu_slice_slow.lib", fast = "build/flow_slice/views/tfu_slice_fast.lib", typical = "build/flow_slice/views/tfu_slice_typical.lib" }
 
 # ============================================================================

@@ -22,6 +22,9 @@ export TOP_SDC       = $(SDC_FILE)
 SLICE_LEF      ?=
 SLICE_LIB_SLOW ?=
 SLICE_LIB_FAST ?=
+SLICE_GDS      ?=
+export SLICE_INSERTION
+export ADDITIONAL_GDS  = $(wildcard $(SLICE_GDS))
 export ADDITIONAL_LEFS = $(wildcard $(SLICE_LEF))
 export ADDITIONAL_LIBS = $(wildcard $(SLICE_LIB_SLOW))
 
@@ -103,6 +106,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # hold margin of 30 ps, 12,099 endpoints failed hold after the tree, most of
 # them scan links, and repair stopped at its buffer limit (RSZ-0060), so the
 # margin is left to the SDC's 8 ps of hold uncertainty.
+# The platform estimates clock wires at 51 ohm/um. The trees are routed on
+# M4 to M6, so the estimate is taken from M5 as in the slice.
+export LAYER_PARASITICS_FILE  = $(TOP_ROOT)/flow/tfu_slice/parasitics.tcl
+
+export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
+
+# Stock settings gave 355 to 930 ps of insertion at SS on RVT buffers of
+# one size, with the clock gates clustered four to a buffer across 418 um.
+# LVT buffers, 100 um between trunk buffers and gate clusters of at most
+# 60 um brought the mean to about 500 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -distance_between_buffers 100 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0
@@ -116,6 +132,17 @@ export SETUP_SLACK_MARGIN     = 0
 # long nets between the die edges and the spine up to M7 over the slices.
 # On the placed top it cut the worst register path at global routing from
 # -359 to -135 ps.
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_HOOKS)/pre_global_route.tcl
+export SKIP_REPORT_METRICS     = 1
+
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export ENABLE_RESISTANCE_AWARE = 1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report (PSM-0021) on the top's straps there.
+export PRE_FINAL_REPORT_TCL    = $(TOP_HOOKS)/pre_final_report.tcl

@@ -1,0 +1,105 @@
+#!/bin/bash
+# ============================================================================
+# signoff_all.sh : every level to GDS, sign-off and own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_run
+jobs=${SIGNOFF_JOBS:-8}
+slice_results=build/flow_slice/results/asap7/tfu_slice/eco
+slice_views=build/flow_slice/views
+top_results=build/flow_top/results/asap7/tfu_top/base
+
+passed=0
+failed=0
+
+mkdir -p $logs
+rm -f $logs/*.log $logs/summary.txt
+
+# A step's output goes to its own log. On a failure the last line of that
+# log is printed as the reason.
+step() {
+  local name=$1
+  shift
+  local log=$logs/$name.log
+  local start=$SECONDS
+  local result=PASS
+  local reason=
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ]; then
+    result=FAIL
+    failed=$((failed + 1))
+    reason="  ($(tail -n 1 "$log" | cut -c1-100))"
+  else
+    passed=$((passed + 1))
+  fi
+  printf '%-4s  %-18s %4d min  %s%s\n' $result "$name" $(((SECONDS - start) / 60)) "$log" "$reason" \
+    | tee -a $logs/summary.txt
+}
+
+# A build that exits 0 but leaves no result has failed.
+results() {
+  local path
+  for path in "$@"; do
+    if [ ! -s "$path" ]; then
+      echo "missing result $path"
+      return 1
+    fi
+  done
+}
+
+build_slice() {
+  make slice-final slice-abstract || return 1
+  results $slice_results/6_final.{gds,odb} $slice_views/tfu_slice.lef \
+    $slice_views/tfu_slice_{slow,fast,typical}.lib
+}
+
+build_top() {
+  make top-final || return 1
+  results $top_results/6_final.{gds,odb}
+}
+
+# Only SIGNOFF PASS counts. OPEN and PARTIAL exit 0 as well.
+signoff_level() {
+  signoff run signoff/$1.toml -j "$jobs" --record
+  local status=$?
+  local verdict
+  verdict=$(tail -n 1 "$log")
+  if [ "$verdict" != "SIGNOFF PASS" ]; then
+    echo "verdict: ${verdict:-none} (exit $status)"
+    return 1
+  fi
+}
+
+# ============================================================================
+# Layouts
+# ============================================================================
+
+# The top reads the slice's views when make parses its keys, so it is built
+# by a make of its own once the slice's views are written.
+step slice-build  build_slice
+step top-build    build_top
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The top's levels check reads the slice's report under build/signoff, so
+# the slice goes first and neither run moves its output elsewhere.
+step signoff-slice signoff_level tfu_slice
+step signoff-top   signoff_level tfu_top
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+step scan-shift-slice make scan-shift LEVEL=tfu_slice
+step scan-shift-top   make scan-shift LEVEL=tfu_top
+step check-x          make check-x
+step flat-timing      make flat-timing
+step check-targets    make check-targets
+
+echo "$passed passed, $failed failed" | tee -a $logs/summary.txt
+[ "$failed" -eq 0 ]
