@@ -57,7 +57,13 @@ TOP_KEY_PLACE = $(call top_key,$(TOP_KEY_FLOORPLAN),$(addprefix $(TOP_HOOKS)/,lr
   scan_stitch.tcl post_global_place.tcl post_detail_place.tcl))
 TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
   $(wildcard $(TOP_SLICE_INSERTION)))
-TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS),$(TOP_HOOKS)/pre_global_route.tcl)
+# Nets between a channel and an edge strip that cross a slice have no free
+# horizontal layer there (the slices block M2 to M6, M7 runs vertically),
+# and the global router, instead of detouring, left about 600 gcells of
+# overflow on their straight runs. It stops after ten rounds and leaves the
+# detours to the detailed router.
+TOP_GRT_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS) $(TOP_GRT_ARGS),$(TOP_HOOKS)/pre_global_route.tcl)
 TOP_KEY_ROUTE = $(call top_key,$(TOP_KEY_GRT) $(TOP_ROUTE_CORES),)
 TOP_KEY_FINAL = $(call top_key,$(TOP_KEY_ROUTE),$(TOP_HOOKS)/pre_final_report.tcl \
   $(wildcard $(TOP_SLICE_GDS)))
@@ -96,7 +102,7 @@ top-cts: top-place
 	$(call top_stage,cts,$(TOP_KEY_CTS),do-cts)
 
 top-global-route: top-cts
-	$(call top_stage,grt,$(TOP_KEY_GRT),do-5_1_grt)
+	$(call top_stage,grt,$(TOP_KEY_GRT),GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" do-5_1_grt)
 
 top-route: top-global-route
 	$(call top_stage,route,$(TOP_KEY_ROUTE),NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
