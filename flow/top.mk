@@ -102,7 +102,7 @@ top-cts: top-place
 	$(call top_stage,cts,$(TOP_KEY_CTS),do-cts)
 
 top-global-route: top-cts
-	$(call top_stage,grt,$(TOP_KEY_GRT),GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" do-5_1_grt)
+	$(call top_stage,grt,$(TOP_KEY_GRT),GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" run RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 
 top-route: top-global-route
 	$(call top_stage,route,$(TOP_KEY_ROUTE),NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
