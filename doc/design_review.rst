@@ -45,13 +45,14 @@ specification carries, and the test or run that covers it. A run marked
    DR-6   serious   Tap (-1,-1) on a 64-texel octahedral map    Fold x, then fold the result in y;          bench ``test=corners``; model
                     folded once lands at (0,64), outside the    (-1,-1) goes to (63,63).                    self-test ``model/test_model.py``
                     map.
-   DR-7   serious   Slice views written with the driving cell   Views from an SDC without                   ``scripts/flat_timing.tcl``, run on
-                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          placement estimates only; routed top
-                    the slices early and boundary paths miss    session; 30 ps top hold margin.             *open*
-                    hold in flat timing.
+   DR-7   serious   Slice views written with the driving cell   Views from an SDC without                   views of run 06 written one corner a
+                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          session; top run 04 balances the slice
+                    the slices early and boundary paths miss    session; 30 ps top hold margin.             trunk on them (-14.0 ps SS, +26.7 ps
+                    hold in flat timing.                                                                    FF); flat timing on the routed top
+                                                                                                            *open*
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
-                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.31% VDD, 0.34% VSS
-                                                                re-derived after the first IR runs.         (limit 0.5%); top *open*
+                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 (limit
+                                                                re-derived after the first IR runs.         0.5%); top *open*
    DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
                     so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
    DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     slice sign-off of run 06: setup +1.7

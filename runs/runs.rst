@@ -37,6 +37,12 @@ measure the figure.
    top run 01           tfu_top    placement     -110.3      -5,000       -          0         -      4,610
    top run 02           tfu_top    placement     -27.5       -51          +1.1       0         -      4,765
    top run 03           tfu_top    placement     -32.9       -69          +3.3       -         -      4,765
+   final-16             tfu_slice  GDS           -15.4       -33.2        -3.6       0         0      5,245.8
+   eco-16               tfu_slice  ECO           +1.7        0            +1.1       -         0      5,245.8
+   sign-off 3           tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
+   top run 04           tfu_top    placement     -140.8      -            -          -         -      -
+   top run 04           tfu_top    clock tree    -116.1      -            -0.7       -         -      -
+   top run 04           tfu_top    global route  -101.0      -19,840      -70.6      1,597     -      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -49,6 +55,13 @@ FF on two endpoints, which the sign-off, with its own extraction, measures
 as +0.66 ps. The top's runs 01 to 03 are on the slice's placed views (run
 01) and its final views (runs 02 and 03). The DRC column counts router
 markers; the KLayout deck found none beyond those stock blocks also have.
+
+Runs ``final-16`` to ``sign-off 3`` are the second build of run
+``close-16`` taken to GDS, through the threshold-swap ECO and the sign-off
+(record 06). Top run 04 is the first top on the 16-entry slice's views
+with the clock trunk to the slices (record 04). Its TNS at global route is
+in the functional mode, and its overflow is that of six nets which cross a
+slice where no horizontal layer is free.
 
 Run ``close-16`` is the first build at 16 tag entries (a smaller slice,
 102.2 x 203.6 um), with the clock fix of record 05. It was stopped in

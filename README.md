@@ -11,15 +11,17 @@ taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
-![placed top](runs/tfu_top_placed.png)
+![routed slice](runs/tfu_slice_routed.png)
 
-The slice is routed, streamed and through the whole sign-off, which ends
-**SIGNOFF OPEN** on two listed items (two M4 spacing markers where stacked
-SRAMs abut, and 68 ps of clock slew at five pins of one leaf). The top is
-placed on the slice's own views within the 47 ps target, but its clock tree,
-routing, GDS and sign-off are not done. **DIKDIK-TFU is not signed off.**
-The open items stand in `signoff/pending` with their figures, and the runs
-behind every figure below are recorded in `runs/`.
+The slice (16 tag entries) is routed, streamed, closed by a threshold-swap
+ECO and signed off: **SIGNOFF PASS** on all 27 checks of `tfu_slice`. The
+top is placed on the slice's views, has its clock trunk and tree, and was
+taken into detailed routing in this pass; its routed figures and sign-off
+are given in `runs/tfu_top-04-route.rst` as far as they were reached.
+**DIKDIK-TFU is not signed off**: the top misses setup on its result
+interface and hold at FF, and its global route leaves six slice crossings
+to the detailed router. The runs behind every figure below are recorded in
+`runs/`.
 
 ## Targets and results
 
@@ -30,17 +32,17 @@ with the run that measured each.
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 10 alone, 11 sustained | testbench `test=workload` |
-| core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +0.08 ps, hold +0.66 ps (SS, TT, FF) | sign-off of `tfu_slice` |
-| | | top: -32.9 ps at placement, routed timing not run | `runs/tfu_top-03-place.rst` |
-| hold at FF | met | slice met; top not run | sign-off of `tfu_slice` |
-| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.31% VDD, 0.34% VSS at the workload's power; top not run | sign-off of `tfu_slice` |
-| SLVT share | at most 35% of cells | slice 16.3%, top 4.2%, all levels 15.5% (placed) | `scripts/check_targets.py` |
-| slice shape | 1:2, 53% start | core 103.4 x 206.8 um, 53.6% placed | `runs/tfu_slice-03-final.rst` |
-| top floorplan | near square, channels at most 10 um | 468.2 x 497.9 um die, 9.67 um channels | `runs/tfu_top-02-place.rst` |
+| core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
+| | | top: -116.1 ps after the tree, -101.0 ps at global route (result interface) | `runs/tfu_top-04-route.rst` |
+| hold at FF | met | slice +1.1 ps; top -70.6 ps at global route | as above |
+| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top not measured | sign-off of `tfu_slice` |
+| SLVT share | at most 35% of cells | slice 16.3%, top 4.2%, all levels 15.5% (placed, 32 entries) | `scripts/check_targets.py` |
+| slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
+| top floorplan | near square, channels at most 10 um | 457.8 x 487.1 um die (223,000 um2), 9.88 um channels | `runs/tfu_top-04-route.rst` |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains (944, 945, 945, 945), top 37 chains, every chain shifted | `scripts/scan_shift.sh` on placed netlists |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted | `scripts/scan_shift.sh` on placed netlists |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, RTL and slice netlists | testbench `test=mbist`, sign-off gatesim |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 32,932 synthesized at 16 entries (36,268 at 32, 44,211 placed); top about 25,500 placed | sign-off of `tfu_slice`, `runs/tfu_top-02-place.rst` |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 32,932 logic cells (41,620 placed); top about 25,500 placed (32-entry run) | sign-off of `tfu_slice`, `runs/tfu_top-02-place.rst` |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -61,7 +63,11 @@ levels. Other targets:
 | `make cases`           | regenerates `tests/cases/` from the reference model      |
 | `make model`           | runs the Murphi models of the miss protocol (outside CI) |
 | `make slice-place`     | slice flow through detailed placement                    |
+| `make slice-abstract`  | slice to GDS, its ECO stage and its views for the top    |
 | `make top-place`       | top flow through detailed placement                      |
+| `make top-final`       | top flow to GDS                                          |
+| `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
+| `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff` |
 
 Three scripts of the project's own cover what `signoff` does not judge.
 Each ends with `N passed, N failed` and fails on any missing input.
@@ -91,13 +97,13 @@ Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur` package.
 
 ## Status
 
-The RTL is not frozen yet. The slice's layout figures above come from the
-runs with ``TAG_ENTRIES`` at 32. The parameter was then set to 16, the
-accepted value nearest the 26,000-cell estimate, and the testbench, coverage
-and mutants pass at 16. A first layout build at 16 entries reached global
-route and was stopped in detailed routing (run ``close-16`` in ``runs/``),
-so no routed slice at 16 entries exists yet, and the top must be placed
-again on its smaller LEF. The top
-has not been taken past placement. `make signoff` does not exist yet: the slice is
-built by `make slice-final slice-abstract` and signed off by
-`signoff run signoff/tfu_slice.toml`.
+RTL freeze is declared at commit `b5c03b1` ("Load each lane's result
+register through an enable"), the last RTL change that the layout runs
+called for. Later RTL changes need a reason from a report, a review or a
+failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
+26,000-cell estimate. Coverage runs in CI.
+
+`make signoff` builds both levels to GDS (the slice with its ECO stage),
+runs `signoff` on both and then the own scripts, and prints one line for
+each step. `make handoff` copies the GDS, LEF, Liberty, netlist, SPEF and
+SDC of each level into `build/handoff`.
