@@ -52,7 +52,8 @@ specification carries, and the test or run that covers it. A run marked
                                                                                                             *open*
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
                     own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 (limit
-                                                                re-derived after the first IR runs.         0.5%); top *open*
+                                                                re-derived after the first IR runs.         0.5%); top run 04 read 58% through
+                                                                                                            supply shorts, so top *open*
    DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
                     so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
    DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     slice sign-off of run 06: setup +1.7

@@ -43,6 +43,7 @@ measure the figure.
    top run 04           tfu_top    placement     -140.8      -            -          -         -      -
    top run 04           tfu_top    clock tree    -116.1      -            -0.7       -         -      -
    top run 04           tfu_top    global route  -101.0      -19,840      -70.6      1,597     -      -
+   top run 04           tfu_top    sign-off      -281.3      -42,130      -142.4     -         123    -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were

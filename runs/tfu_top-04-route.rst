@@ -95,44 +95,65 @@ FIFO entries into the result registers and scan links.
 4. Detailed route
 =================
 
-Detailed routing ran on 8 threads. The first pass ended with 12,302
-violations, and the optimization passes brought them down fast and then
-held at about 200 from the 15th pass on:
+Detailed routing ran on 8 threads for 2 h 41 min (15.0 GB). The first
+pass ended with 12,302 violations, the optimization passes brought them
+down fast and then held between 120 and 200 from the 15th pass on, and
+the router stopped after its last pass with 123:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 12302.     (pass 0)
    [INFO DRT-0199]   Number of violations = 2251.      (pass 1)
-   [INFO DRT-0199]   Number of violations = 1233.      (pass 2)
    [INFO DRT-0199]   Number of violations = 326.       (pass 9)
-   [INFO DRT-0199]   Number of violations = 210.       (pass 22)
+   [INFO DRT-0199]   Number of violations = 123.       (last pass)
+   Total wire length = 868692 um.
 
-The six slice crossings of section 3 are the likely cause of the plateau,
-since the router's guides for them run over the slices' obstructions. At
-the time of this record the router was still running its later passes, so
-the routed figures and the top's sign-off are not in it.
+The final report, SPEF and GDS (with the slice's GDS merged in) were
+written.
 
-5. Results
-==========
+5. Sign-off
+===========
 
-.. table:: Top run 04 by stage
+The whole sign-off of the top was run once on this layout. Its failing
+items are below, each with its row in ``signoff/pending``.
 
-   ==========================  ===========  ===========  ==========  =========
-   stage                       setup (SS)   TNS (SS)     hold (FF)   overflow
-   ==========================  ===========  ===========  ==========  =========
-   placement (func)            -140.8 ps    -            -           -
-   after the tree (func)       -116.1 ps    -            -0.7 ps     -
-   global route (func)         -101.0 ps    -19,840 ps   -70.6 ps    1,597
-   ==========================  ===========  ===========  ==========  =========
+.. table:: Failing sign-off items of the top
 
-6. Unchecked
-============
+   ============  ====================================================================
+   check         item and figure
+   ============  ====================================================================
+   structure     ``l1_req_addr[3:0]`` constant, ``apb_paddr[1:0]`` unread (both by
+                 the interface; not yet under ``[[allow]]``)
+   electrical    225 pins over the 320 ps slew limit at SS, worst 660 ps
+   slack         setup -281.3 ps at SS (``return_data`` into the slices, 598
+                 endpoints), output setup -87.0 ps (``res_data``), hold -142.4 ps
+                 (``lrb_in``, 709 endpoints), removal -39.3 ps (one pin)
+   crossings     148 crossings without a ``[[crossing]]`` entry
+   ir            58% on both rails, at clock-tap repeaters shorted to the grid
+   lvs           2,984 n-wells without a tap; one VDD to VSS short through two
+                 clock-tap nets
+   clocks        port register skew 223.9 ps at SS (limit 47.2 ps), 584 of 2,017
+   constrained   32 register inputs unconstrained in every mode
+   routing       222 M6 shorts and one V6 spacing on the six slice crossings
+   gatesim       ``test=mbist`` with a planted fault reports status 1 instead of
+                 5 on both netlists (RTL passes)
+   ============  ====================================================================
 
-The top's routed timing, DRC, LVS, IR drop and the whole sign-off run were
-not reached in this run. The repair after global routing was skipped, so
-the hold misses of -70.6 ps at global route stand uncorrected. The port
-registers' spread was measured before the last legalisation and balance
-(85.4 ps at SS, 50.1 ps at FF), not on the routed layout. The tap lines'
-repeaters should follow the channels instead of the straight line, and the
-two placement buffers that cross a slice should be moved, before the next
-run.
+Lock, size, placement, design, equivalence, grid, parasitics, bench,
+corners, macros, coverage, power, exceptions, SDC, RTL and mutants pass.
+
+6. Cause and next run
+=====================
+
+Most of the misses come from three things this run did. The clock taps'
+repeaters were placed on the straight line to their leaves, so four tap
+lines cross slices, short to the M6 power bands there and spoil the LVS,
+IR and routing checks. The repair after global routing was skipped, so
+the slews and the hold misses found on global-route parasitics stand. The
+port taps were measured before the last legalisation, and the sign-off
+reads 224 ps of port register skew. The next run drops the tap repeaters,
+moves the two placement buffers whose nets cross a slice, runs the hold and
+slew repair after global routing, and lists the interface's constant and
+unread pins and the reset crossings. The result interface's setup misses
+(-87 to -116 ps) need a change on that interface, and the MBIST failure on
+the netlists is not diagnosed yet.

@@ -15,13 +15,13 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 
 The slice (16 tag entries) is routed, streamed, closed by a threshold-swap
 ECO and signed off: **SIGNOFF PASS** on all 27 checks of `tfu_slice`. The
-top is placed on the slice's views, has its clock trunk and tree, and was
-taken into detailed routing in this pass; its routed figures and sign-off
-are given in `runs/tfu_top-04-route.rst` as far as they were reached.
-**DIKDIK-TFU is not signed off**: the top misses setup on its result
-interface and hold at FF, and its global route leaves six slice crossings
-to the detailed router. The runs behind every figure below are recorded in
-`runs/`.
+top is placed on the slice's views, clocked by its own trunk to the
+slices, routed (123 router violations left) and streamed, and its whole
+sign-off was run once. It fails on timing, the six nets that cross a
+slice, IR and LVS, port register skew and two interface pin lists; every
+item stands in `signoff/pending` with its figure and is explained in
+`runs/tfu_top-04-route.rst`. **DIKDIK-TFU is not signed off.** The runs
+behind every figure below are recorded in `runs/`.
 
 ## Targets and results
 
@@ -33,9 +33,9 @@ with the run that measured each.
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 10 alone, 11 sustained | testbench `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: -116.1 ps after the tree, -101.0 ps at global route (result interface) | `runs/tfu_top-04-route.rst` |
-| hold at FF | met | slice +1.1 ps; top -70.6 ps at global route | as above |
-| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top not measured | sign-off of `tfu_slice` |
+| | | top: setup -281.3 ps, output setup -87.0 ps at SS | sign-off of `tfu_top`, `runs/tfu_top-04-route.rst` |
+| hold at FF | met | slice +1.1 ps; top -142.4 ps | as above |
+| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top 58% read through supply shorts to clock-tap nets, not a grid figure | sign-off of both levels |
 | SLVT share | at most 35% of cells | slice 16.3%, top 4.2%, all levels 15.5% (placed, 32 entries) | `scripts/check_targets.py` |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
 | top floorplan | near square, channels at most 10 um | 457.8 x 487.1 um die (223,000 um2), 9.88 um channels | `runs/tfu_top-04-route.rst` |
