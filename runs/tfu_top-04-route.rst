@@ -137,10 +137,18 @@ items are below, each with its row in ``signoff/pending``.
    routing       222 M6 shorts and one V6 spacing on the six slice crossings
    gatesim       ``test=mbist`` with a planted fault reports status 1 instead of
                  5 on both netlists (RTL passes)
+   drc           3 markers of ``M6.AUX.3`` (M6 may not bend) on the slice
+                 crossings, in 451 of 2,254 windows
+   levels        the slice's PASS report predates the top-only RTL change, so
+                 the slice must be signed off again on the frozen RTL
    ============  ====================================================================
 
+The run ended ``SIGNOFF FAIL tfu_top (not signed off): 17 passed`` and took
+about 45 minutes on 8 cores, 41 of them in DRC.
+
 Lock, size, placement, design, equivalence, grid, parasitics, bench,
-corners, macros, coverage, power, exceptions, SDC, RTL and mutants pass.
+corners, macros, coverage, power, exceptions, SDC, RTL, mutants and goals
+pass.
 
 6. Cause and next run
 =====================
