@@ -102,6 +102,16 @@ set_output_delay {*}$apb_reference -max $budget(apb) [get_ports {apb_prdata[*] a
 set_output_delay {*}$apb_reference -min 0            [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # ----------------------------------------------------------------------------
+# Slice outputs
+# ----------------------------------------------------------------------------
+
+# The slices' 16-entry tag arrays use slots 0 to 15, and each slice ties the
+# top bit of fetch_slot low. Its timing view has no arc from a tie, so the
+# bit is held at 0 here, and the fetch queue registers it feeds are constant
+# rather than unconstrained.
+set_case_analysis 0 [get_pins {u_slice_*/fetch_slot[4]}]
+
+# ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
 
