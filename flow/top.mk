@@ -56,14 +56,12 @@ TOP_KEY_FLOORPLAN = $(call top_key,$(TOP_KEY_SYNTH),$(addprefix $(TOP_HOOKS)/,ge
 TOP_KEY_PLACE = $(call top_key,$(TOP_KEY_FLOORPLAN),$(addprefix $(TOP_HOOKS)/,lrb_place.tcl \
   scan_stitch.tcl post_global_place.tcl post_detail_place.tcl))
 TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
-  $(wildcard $(TOP_SLICE_INSERTION)))
-# Nets between a channel and an edge strip that cross a slice have no free
-# horizontal layer there (the slices block M2 to M6, M7 runs vertically),
-# and the global router, instead of detouring, left about 600 gcells of
-# overflow on their straight runs. It stops after ten rounds and leaves the
-# detours to the detailed router.
+  $(TOP_HOOKS)/port_registers.tcl $(wildcard $(TOP_SLICE_INSERTION)))
+# Ten congestion rounds. Overflow is allowed so that a run with a few
+# overflowing nets still reaches the detailed router, which reports them.
 TOP_GRT_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS) $(TOP_GRT_ARGS),$(TOP_HOOKS)/pre_global_route.tcl)
+TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS) $(TOP_GRT_ARGS),$(TOP_HOOKS)/pre_global_route.tcl \
+  $(TOP_HOOKS)/global_route.tcl)
 TOP_KEY_ROUTE = $(call top_key,$(TOP_KEY_GRT) $(TOP_ROUTE_CORES),)
 TOP_KEY_FINAL = $(call top_key,$(TOP_KEY_ROUTE),$(TOP_HOOKS)/pre_final_report.tcl \
   $(wildcard $(TOP_SLICE_GDS)))

@@ -1,11 +1,10 @@
 # ============================================================================
-# global_route.tcl : global route of the top, congestion allowed
+# global_route.tcl : global route and repair of the top
 # ============================================================================
 
 # The stock step ends with an incremental route that refuses any overflow
-# left (GRT-0116), and six nets that cross a slice, where no horizontal
-# layer is free, always leave some. This step routes once with the
-# overflow allowed and leaves their detours to the detailed router.
+# (GRT-0116). This one allows it in every route, so that a run with a few
+# overflowing nets still reaches the detailed router, which reports them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -18,6 +17,51 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Slew and capacitance first, then setup in the functional mode and hold
+# with test_mode free, as after the clock tree.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
+set functional_cases [list [get_ports {test_mode scan_en}] 0 [get_pins {u_mbist.bist_active$_*/QN}] 1]
+foreach {pins value} $functional_cases {
+  set_case_analysis $value $pins
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+foreach {pins value} $functional_cases {
+  unset_case_analysis $pins
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach {pins value} $functional_cases {
+  set_case_analysis $value $pins
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+foreach {pins value} $functional_cases {
+  unset_case_analysis $pins
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

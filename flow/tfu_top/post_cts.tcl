@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # The budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again before the trunk is balanced.
@@ -163,179 +164,332 @@ repeat $port_buffer
 estimate_parasitics -placement
 
 # ============================================================================
-# Port registers
+# Port register regions
 # ============================================================================
 
-# The port budgets count from the mean arrival at the registers, and the
-# registers on port paths should stay within 30 ps of it at every corner.
-# A leaf whose port registers come early gets delay buffers ahead of its
-# driving buffer or clock gate, placed beside it, about 25 ps each at SS.
-# A leaf that comes late, mostly at the die edges where the tree's far
-# branches end, is fed instead from a tap near the clock port, through
-# repeaters and then delay buffers beside it up to the mean. The stacked
-# buffers are legalised before the balance and the repair see them.
-# Moving leaves to other tree nets was tried first and left them further
-# off once the wires were estimated again.
-
-# Registers of the clock on paths from its input ports and to its output
-# ports, scan ports included, found through the logic between them
-proc sequential {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}]
+# Each region root from pre_cts.tcl sits on the main tree's macro branch,
+# one leaf deep, so its registers come a whole region tree after the mean.
+# The root is moved to the main tree net, nearby, whose arrival leaves room
+# for the region's own insertion, and delay buffers beside the root make up
+# the rest. Two rounds after legalisation correct the estimate.
+set ::pin_of [dict create]
+foreach pin $::register_pins {
+  dict set ::pin_of [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
 }
 
-proc port_registers {clock} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  set seen  [dict create]
-  set nets  {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni {clk pclk rst_n presetn scan_en test_mode} && [$bterm getNet] ne "NULL"} {
-      lappend nets [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
+# Database names carry their brackets escaped, as get_pins wants them.
+proc sta_pin {name} {
+  return [get_pins $name]
+}
+
+# Register clock pins below a net, through the tree's buffers
+proc leaf_pins {net} {
+  set pins {}
+  set nets [list $net]
   while {[llength $nets]} {
-    set nets [lassign $nets entry]
-    lassign $entry net direction
-    if {[dict exists $seen "$direction [$net getName]"]} {
-      continue
-    }
-    dict set seen "$direction [$net getName]" 1
-    if {$direction eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[sequential $inst]} {
-          dict set names $inst 1
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [list [$output getNet] INPUT]
-          }
-        }
-      }
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$driver getInst]
-      if {[sequential $inst]} {
-        dict set names $inst 1
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend nets [list [$input getNet] OUTPUT]
-        }
+      set inst [$iterm getInst]
+      if {[dict exists $::pin_of [$inst getName]]} {
+        lappend pins [dict get $::pin_of [$inst getName]]
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       }
     }
   }
-  set registers {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[dict exists $names [sta::sta_to_db_inst $cell]] && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
-      lappend registers $pin
-    }
-  }
-  return $registers
+  return $pins
 }
 
-proc mover_input {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
+set region_names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_region_\d+$} [$inst getName]]} {
+    lappend region_names [$inst getName]
   }
-  return $input
+}
+set region_roots [lmap name [lsort -dictionary $region_names] {$block findInst $name}]
+
+set ::region_pins  [dict create]
+set region_insertion [dict create]
+set region_pin_set [dict create]
+foreach root $region_roots {
+  set pins [leaf_pins [[$root findITerm Y] getNet]]
+  dict set ::region_pins $root $pins
+  foreach pin $pins {
+    dict set region_pin_set [get_full_name $pin] 1
+  }
+  lassign [mean_arrival $pins] late early
+  set root_arrival [get_property [sta_pin [$root getName]/A] arrival_max_rise]
+  dict set region_insertion $root [expr {$late - $root_arrival}]
+}
+set ::main_pins {}
+foreach pin $::register_pins {
+  if {![dict exists $region_pin_set [get_full_name $pin]]} {
+    lappend ::main_pins $pin
+  }
 }
 
-set port_tolerance 20.0
-set port_step      25.0
-set delay_buffer   BUFx4_ASAP7_75t_L
-
-# The taps hang on a root of their own on the clock port's net, beside the
-# slice trunk's port buffer, so that they neither load the slice trunk nor
-# miss the delay that the balance below puts ahead of the tree's roots.
-set tap_root [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clkbuf_port_tap_root]
-set tap_net  [odb::dbNet_create $block clkbuf_port_tap_root_net]
-$tap_net setSigType CLOCK
-[$tap_root findITerm A] connect $clock_net
-[$tap_root findITerm Y] connect $tap_net
-$tap_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($port_y + 2.0) * $dbu)}]
-$tap_root setPlacementStatus PLACED
-$tap_root setSourceType TIMING
-
-foreach clock {core_clk apb_clk} {
-  set all_pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend all_pins $pin
+# Roots off the macro branch, and the buffers left without loads
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
     }
   }
-  lassign [mean_arrival $all_pins] mean_late mean_early
-  set ports [port_registers $clock]
+  return $count
+}
 
-  set leaves [dict create]
-  foreach pin $ports {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    dict lappend leaves [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] $pin
+foreach root $region_roots {
+  set input [$root findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  while {$net ne $clock_net && [load_count $net] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
-  set delayed 0
-  set tapped  0
-  set added   0
-  set index   0
-  dict for {mover pins} $leaves {
-    lassign [mean_arrival $pins] late early
-    if {abs($mean_late - $late) <= $port_tolerance} {
+}
+estimate_parasitics -placement
+
+# Nets of the main tree, from the clock port through its buffers, with the
+# arrival at their driver and the places they reach
+set taps {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set driver [$net getFirstOutput]
+  set arrival [expr {$driver eq "NULL" ? 0.0 : [get_property [sta_pin [[$driver getInst] getName]/Y] arrival_max_rise]}]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [[$iterm getInst] getLocation]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] \
+      && ![string match clkbuf_slice_* [$inst getName]] && ![string match clkbuf_region_* [$inst getName]] \
+      && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  lappend taps [list $net $arrival $points]
+}
+
+proc region_error {root} {
+  lassign [mean_arrival $::main_pins] main_late main_early
+  lassign [mean_arrival [dict get $::region_pins $root]] late early
+  return [list [expr {$late - $main_late}] [expr {$early - $main_early}]]
+}
+
+# The name of the delay buffers and the tap driver of a root
+proc is_delay {root inst} {
+  return [string match [$root getName]_delay_* [$inst getName]]
+}
+
+proc add_delay {root} {
+  lassign [$root getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  add_buffer $::delay_buffer [$root getName]_delay_$::delay_count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [list [$root findITerm A]]
+  incr ::delay_count
+}
+
+proc remove_delay {root} {
+  set input [$root findITerm A]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_delay $root $driver]} {
+    return 0
+  }
+  set upstream [[$driver findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# An unbuffered branch of d um adds about 0.05 d + 0.0019 d^2 ps at SS
+# (M5, LVT driver).
+proc wire_delay {distance} {
+  return [expr {0.05 * $distance + 0.0019 * $distance * $distance}]
+}
+
+# The tap for a root that wants the clock at a given arrival: the nearest
+# main tree net within 160 um that reaches it in time, a picosecond of lead costing as
+# much as a micrometre of wire. A second choice for the same root adds the
+# error of the first estimate.
+proc attach {root wanted {bias 0.0}} {
+  while {[remove_delay $root]} {}
+  set input [$root findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    set net [$input getNet]
+    set driver [[$net getFirstOutput] getInst]
+    $input disconnect
+    if {[$driver getName] eq "[$root getName]_tap"} {
+      set net [[$driver findITerm A] getNet]
+      odb::dbNet_destroy [[$driver findITerm Y] getNet]
+      odb::dbInst_destroy $driver
+    }
+    dict incr ::tap_use [$net getName] -1
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$root getLocation] root_x root_y
+  set best {}
+  set best_cost 1e9
+  foreach tap $::taps {
+    lassign $tap net arrival points
+    if {[dict exists $::tap_use [$net getName]] && [dict get $::tap_use [$net getName]] >= $::tap_limit} {
       continue
     }
-    incr index
-    lassign [$mover getLocation] x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    if {$late > $mean_late} {
-      if {$clock ne "core_clk"} {
-        continue
+    set distance 1e9
+    foreach point $points {
+      lassign $point x y
+      set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+      if {$length < $distance} {
+        set distance $length
+        set nearest $point
       }
-      set tap [add_buffer $::trunk_buffer clkbuf_port_tap_$index $x $y [list [mover_input $mover]]]
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $tap_net
-      lassign [$tap_root getLocation] tap_x tap_y
-      $tap setLocation $tap_x $tap_y
-      repeat $tap
-      estimate_parasitics -placement
-      lassign [mean_arrival $pins] late early
-      incr tapped
     }
-
-    # delay buffers up to the mean, counted again once after the first
-    for {set pass 0} {$pass < 2} {incr pass} {
-      set count [expr {round(($mean_late - $late) / $port_step)}]
-      for {set step 0} {$step < $count} {incr step} {
-        add_buffer $delay_buffer clkbuf_port_delay_${index}_${pass}_$step $x $y [list [mover_input $mover]]
-        incr added
-      }
-      if {$count < 1} {
-        break
-      }
-      estimate_parasitics -placement
-      lassign [mean_arrival $pins] late early
+    set reach [expr {$arrival + [wire_delay $distance]}]
+    if {$distance > $::tap_reach} {
+      set reach [expr {$arrival + $::tap_driver_delay + [wire_delay $distance] / 3.0}]
     }
-    incr delayed
+    set reach [expr {$reach + $bias}]
+    if {$reach > $wanted + 5.0 || $distance > $::tap_range} {
+      continue
+    }
+    set cost [expr {$wanted - $reach + $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $reach $distance $nearest]
+    }
   }
+  if {![llength $best] && $::tap_range < 1e6} {
+    set range $::tap_range
+    set ::tap_range 1e9
+    attach $root $wanted $bias
+    set ::tap_range $range
+    return
+  }
+  if {![llength $best]} {
+    utl::error FLW 972 "no main tree net reaches [$root getName] by [format %.1f $wanted] ps"
+  }
+  lassign $best net reach distance nearest
+  dict set ::predicted $root [expr {$reach - $bias}]
+  dict incr ::tap_use [$net getName]
+  $input connect $net
+
+  # A far root gets a strong driver beside the tap, so that its long branch
+  # neither loads the tap net nor slows its other roots.
+  if {$distance > $::tap_reach} {
+    lassign $nearest x y
+    add_buffer $::tap_driver [$root getName]_tap [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [list $input]
+  }
+  set count [expr {round(($wanted - $reach) / $::delay_step)}]
+  for {set step 0} {$step < $count} {incr step} {
+    add_delay $root
+  }
+  puts [format "  %-18s on %-28s %5.1f um away, reached at %6.1f ps for %6.1f ps, %d delay buffers" \
+    [$root getName] [$net getName] $distance $reach $wanted $count]
+}
+
+set ::delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer   $::delay_buffer
+set ::delay_step   25.0
+set ::delay_count  0
+set ::tap_limit    4
+set ::tap_reach    40.0
+set ::tap_range    160.0
+set ::tap_driver   BUFx12f_ASAP7_75t_L
+set ::tap_driver_delay 20.0
+set ::tap_use      [dict create]
+set ::predicted    [dict create]
+set ::taps         $taps
+
+lassign [mean_arrival $::main_pins] main_late main_early
+foreach root $region_roots {
+  attach $root [expr {$main_late - [dict get $region_insertion $root]}]
+}
+
+# A region more than 12 ps off, in the mean of SS and FF, gets delay
+# buffers added or taken away, or, when it is late with none left, a tap
+# that arrives earlier. Regions are corrected one at a time, since they
+# share taps.
+for {set round 0} {$round < 6} {incr round} {
+  set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
   estimate_parasitics -placement
-
-  set worst_late  0.0
-  set worst_early 0.0
-  foreach pin $ports {
-    set worst_late  [expr {max($worst_late, abs([get_property $pin arrival_max_rise] - $mean_late))}]
-    set worst_early [expr {max($worst_early, abs([get_property $pin arrival_min_rise] - $mean_early))}]
+  set changed 0
+  foreach root $region_roots {
+    lassign [region_error $root] error_slow error_fast
+    set error [expr {($error_slow + $error_fast) / 2.0}]
+    set pins [dict get $::region_pins $root]
+    lassign [$root getLocation] x y
+    puts [format "  %-18s %4d registers at (%5.1f, %5.1f) um, off the main mean by %6.1f / %6.1f ps (SS / FF)" \
+      [$root getName] [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $error_slow $error_fast]
+    if {abs($error) <= 12.0} {
+      continue
+    }
+    incr changed
+    set count [expr {round(abs($error) / $::delay_step)}]
+    if {$error < 0} {
+      for {set step 0} {$step < $count} {incr step} {
+        add_delay $root
+      }
+      estimate_parasitics -placement
+      continue
+    }
+    set removed 0
+    while {$removed < $count && [remove_delay $root]} {
+      incr removed
+    }
+    if {$removed == 0} {
+      set arrival [get_property [sta_pin [$root getName]/A] arrival_max_rise]
+      attach $root [expr {$arrival - $error}] [expr {$arrival - [dict get $::predicted $root]}]
+    }
+    estimate_parasitics -placement
   }
-  puts [format "Port registers of %s: %d on %d leaves, %d leaves moved, %d of them onto taps, %d delay buffers, at most %.1f / %.1f ps off the mean of %.1f / %.1f ps (SS / FF)" \
-    $clock [llength $ports] [dict size $leaves] $delayed $tapped $added $worst_late $worst_early $mean_late $mean_early]
+  puts "Region round $round: $changed regions corrected"
+  if {!$changed} {
+    break
+  }
 }
+estimate_parasitics -placement
+
+proc port_skew_report {} {
+  foreach clock {core_clk apb_clk} {
+    set all_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend all_pins $pin
+      }
+    }
+    lassign [mean_arrival $all_pins] mean_late mean_early
+    set ports [port_registers $clock]
+    set worst_late  0.0
+    set worst_early 0.0
+    foreach pin $ports {
+      set worst_late  [expr {max($worst_late, abs([get_property $pin arrival_max_rise] - $mean_late))}]
+      set worst_early [expr {max($worst_early, abs([get_property $pin arrival_min_rise] - $mean_early))}]
+    }
+    puts [format "Port registers of %s: %d, at most %.1f / %.1f ps off the mean of %.1f / %.1f ps (SS / FF)" \
+      $clock [llength $ports] $worst_late $worst_early $mean_late $mean_early]
+  }
+}
+port_skew_report
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

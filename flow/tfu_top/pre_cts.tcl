@@ -58,3 +58,155 @@ if {$slices != 8} {
   utl::error FLW 962 "expected eight slices, found $slices"
 }
 puts "Slice clock pins held out of the tree: $slices"
+
+# ============================================================================
+# Slice crossings
+# ============================================================================
+
+# Over a slice no horizontal layer is free (the slice blocks M2 to M6, and
+# M7 runs vertically), so a net between two points beside the same slice
+# row that spans a slice must detour through the spine or an edge strip.
+# The global router left such nets in overflow instead, and the detailed
+# router shorted them. They came from the placement's long-wire buffers
+# in the channels, so a buffer at either end of such a net is moved out of
+# the slice row into the spine or the edge strip next to it.
+set dbu    [$block getDbUnitsPerMicron]
+set margin [expr {round(3.0 * $dbu)}]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The slice that a horizontal run between two points in its row must cross
+proc crossed_slice {first second boxes} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$y1 > $y_min && $y1 < $y_max && $y2 > $y_min && $y2 < $y_max
+        && min($x1, $x2) < $x_min && max($x1, $x2) > $x_max} {
+      return $box
+    }
+  }
+  return {}
+}
+
+set moved 0
+set left  0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set box [crossed_slice [centre $source] [centre $sink] $slice_boxes]
+      if {![llength $box]} {
+        continue
+      }
+      incr found
+      set buffer {}
+      foreach inst [list $source $sink] {
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+          set buffer $inst
+          break
+        }
+      }
+      if {$buffer eq ""} {
+        if {$pass == 2} {
+          incr left
+        }
+        continue
+      }
+      lassign $box x_min y_min x_max y_max
+      lassign [$buffer getLocation] x y
+      set y [expr {$y - $y_min < $y_max - $y ? $y_min - $margin : $y_max + $margin}]
+      $buffer setLocation $x $y
+      incr moved
+    }
+  }
+  if {!$found} {
+    break
+  }
+}
+puts "Buffers moved off slice crossings: $moved, crossings left without a buffer: $left"
+
+# ============================================================================
+# Port register regions
+# ============================================================================
+
+# The registers on port paths must see the clock within 47 ps of the mean
+# at every corner. On one tree across the die they spread over about 370 ps,
+# since the far branches end in the narrow channels and edge strips. They
+# are grouped here by location, each group on a net of its own behind a
+# region root, so the tree builder balances every region by itself.
+# post_cts.tcl then feeds each root from the main tree at the arrival that
+# puts the region on the mean. A clock gate that feeds port registers forms
+# a region by itself.
+source [file join [file dirname [info script]] port_registers.tcl]
+
+set dbu          [$block getDbUnitsPerMicron]
+set clock_net    [[$block findBTerm clk] getNet]
+set region_pitch 60.0
+set regions      [dict create]
+set gated        0
+foreach pin [port_registers core_clk] {
+  set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set input [$inst findITerm CLK]
+  if {[$input getNet] ne $clock_net} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+      && [[[$driver getInst] findITerm CLK] getNet] eq $clock_net} {
+      set gate [$driver getInst]
+      if {![dict exists $regions [list gate [$gate getName]]]} {
+        dict set regions [list gate [$gate getName]] [list [$gate findITerm CLK]]
+      }
+      incr gated
+    }
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend regions [list [expr {int($x / $dbu / $region_pitch)}] [expr {int($y / $dbu / $region_pitch)}]] $input
+}
+
+set index 0
+foreach key [lsort [dict keys $regions]] {
+  set inputs [dict get $regions $key]
+  set sum_x 0
+  set sum_y 0
+  foreach input $inputs {
+    lassign [[$input getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_region_$index]
+  set net  [odb::dbNet_create $block clkbuf_region_${index}_net]
+  $net setSigType CLOCK
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $net
+  $root setLocation [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]
+  $root setPlacementStatus PLACED
+  incr index
+}
+puts "Port register clock pins in regions: [tcl::mathop::+ {*}[lmap inputs [dict values $regions] {llength $inputs}]] in $index regions of $region_pitch um, $gated of them behind clock gates, each gate in a region of its own"
