@@ -80,26 +80,38 @@ signoff_level() {
 # The top reads the slice's views when make parses its keys, so it is built
 # by a make of its own once the slice's views are written.
 step slice-build  build_slice
+
+# The slice's sign-off and scan shift need only the slice, so they run
+# beside the top's build, on half the jobs. The top's levels check reads the
+# slice's report under build/signoff, so the top's sign-off waits for them.
+slice_jobs=$(( jobs > 1 ? jobs / 2 : 1 ))
+(
+  jobs=$slice_jobs
+  step signoff-slice    signoff_level tfu_slice
+  step scan-shift-slice make scan-shift LEVEL=tfu_slice
+) &
+slice_checks=$!
 step top-build    build_top
+wait $slice_checks
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# The top's levels check reads the slice's report under build/signoff, so
-# the slice goes first and neither run moves its output elsewhere.
-step signoff-slice signoff_level tfu_slice
 step signoff-top   signoff_level tfu_top
 
 # ============================================================================
 # Own checks
 # ============================================================================
 
-step scan-shift-slice make scan-shift LEVEL=tfu_slice
 step scan-shift-top   make scan-shift LEVEL=tfu_top
 step check-x          make check-x
 step flat-timing      make flat-timing
 step check-targets    make check-targets
 
+# Steps in the background count in their own shell, so the totals are read
+# from the summary.
+passed=$(grep -c '^PASS' $logs/summary.txt)
+failed=$(grep -c '^FAIL' $logs/summary.txt)
 echo "$passed passed, $failed failed" | tee -a $logs/summary.txt
 [ "$failed" -eq 0 ]

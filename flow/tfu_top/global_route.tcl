@@ -8,6 +8,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# The clock tree and the repair after it add buffers of their own, so the
+# nets that would cross a slice are looked for again.
+source [file join [file dirname [info script]] slice_crossings.tcl]
+move_off_crossings {SIGNAL CLOCK}
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
@@ -22,13 +31,11 @@ report_worst_slack -min -digits 1
 # Repair
 # ============================================================================
 
-# Slew and capacitance first, then setup in the functional mode and hold
-# with test_mode free, as after the clock tree.
+# Slew and capacitance first, then hold with test_mode free, as after the
+# clock tree. Setup is not repaired here: the misses left after the tree
+# are on the result interface, where sizing and buffering gain little, and
+# a setup repair on global-route parasitics made no progress in 20 minutes.
 set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global \
-  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -36,16 +43,8 @@ global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
-set functional_cases [list [get_ports {test_mode scan_en}] 0 [get_pins {u_mbist.bist_active$_*/QN}] 1]
-foreach {pins value} $functional_cases {
-  set_case_analysis $value $pins
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-foreach {pins value} $functional_cases {
-  unset_case_analysis $pins
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
@@ -54,6 +53,7 @@ estimate_parasitics -global_routing
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set functional_cases [list [get_ports {test_mode scan_en}] 0 [get_pins {u_mbist.bist_active$_*/QN}] 1]
 foreach {pins value} $functional_cases {
   set_case_analysis $value $pins
 }
