@@ -67,10 +67,15 @@ signoff_level() {
   local status=$?
   local verdict
   verdict=$(tail -n 1 "$log")
-  if [ "$verdict" != "SIGNOFF PASS" ]; then
-    echo "verdict: ${verdict:-none} (exit $status)"
-    return 1
-  fi
+  # The verdict line is 'SIGNOFF PASS', or 'SIGNOFF PASS LEVEL: ...' with
+  # the count of checks.
+  case "$verdict" in
+    "SIGNOFF PASS" | "SIGNOFF PASS "*) ;;
+    *)
+      echo "verdict: ${verdict:-none} (exit $status)"
+      return 1
+      ;;
+  esac
 }
 
 # ============================================================================
