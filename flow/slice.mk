@@ -182,8 +182,8 @@ $(call slice_eco_stamp,abstract-$(SLICE_ABSTRACT_KEY)): $(call slice_eco_stamp,$
 .PHONY: slice-pictures
 slice-pictures: $(call slice_eco_stamp,$(SLICE_ECO_KEY))
 	cp $(SLICE_WORK)/slice_placed.png runs/tfu_slice_placed.png
-	SLICE_RENDER_ODB=$(SLICE_ECO_RESULTS)/6_final.odb SLICE_RENDER_PNG=$(abspath runs/tfu_slice_routed.png) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(SLICE_HOOKS)/render_routed.tcl
+	RENDER_ODB=$(SLICE_ECO_RESULTS)/6_final.odb RENDER_PNG=$(abspath runs/tfu_slice_routed.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/render_routed.tcl
 
 # ============================================================================
 # Checks

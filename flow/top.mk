@@ -124,6 +124,13 @@ top-report: top-place
 	python3 flow/tfu_top/render_placement.py $(TOP_REPORTS)/placed.shapes \
 	  $(TOP_BUILD)/top_placed.png $(TOP_BUILD)/top_rudy.png
 
+# Picture of the routed top for the run records, from the final database in
+# a session without a display. The slices show as their abstracts.
+.PHONY: top-pictures
+top-pictures: top-final
+	RENDER_ODB=$(TOP_RESULTS)/6_final.odb RENDER_PNG=$(abspath runs/tfu_top_routed.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/render_routed.tcl
+
 # ----------------------------------------------------------------------------
 # Bump sources for IR analysis
 # ----------------------------------------------------------------------------

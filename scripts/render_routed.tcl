@@ -1,8 +1,8 @@
 # ============================================================================
-# render_routed.tcl : picture of the routed slice
+# render_routed.tcl : picture of a routed level (slice or top)
 # ============================================================================
 
-read_db $::env(SLICE_RENDER_ODB)
+read_db $::env(RENDER_ODB)
 
 # Supply straps would cover the signal wires, so only those are shown.
 gui::set_display_controls "Nets/Power" visible false
@@ -15,5 +15,5 @@ gui::set_display_controls "Layers/M1" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -resolution 0.4 $::env(SLICE_RENDER_PNG)
+  -resolution 0.4 $::env(RENDER_PNG)
 exit
