@@ -22,9 +22,9 @@ specification carries, and the test or run that covers it. A run marked
    id     severity  failing case                                fix                                         covered by
    =====  ========  ==========================================  ==========================================  ==========================================
    DR-1   serious   Two sample credits with a registered        Sample buffer of 6 and result FIFO of 8     bench ``test=workload``:
-                    return give a 5-edge loop, so a lane takes   entries, each at least its credit loop     ``hit_footprints_per_cycle`` 8.0;
-                    0.4 footprints per cycle. The result loop   (specification 2.4), both bypassed when    ``test=random`` with ``res_ready``
-                    is 8 edges.                                  empty.                                     toggling
+                    return give a 5-edge loop, so a lane        entries, each at least its credit loop      ``hit_footprints_per_cycle`` 8.0;
+                    takes 0.4 footprints per cycle. The result  (specification 2.4), both bypassed when     ``test=random`` with ``res_ready``
+                    loop is 8 edges.                            empty.                                      toggling
    DR-2   serious   After one APB write both toggles are 1. A   Crossing flops of both domains reset by     bench ``test=apb_reset`` and
                     core reset alone replays the write, an      either reset, synchronised into each        ``test=core_reset``: each reset alone
                     APB reset alone writes zeros, and a         domain; a pending access ends with          in each cycle of a transfer, and an
@@ -46,22 +46,24 @@ specification carries, and the test or run that covers it. A run marked
                     folded once lands at (0,64), outside the    (-1,-1) goes to (63,63).                    self-test ``model/test_model.py``
                     map.
    DR-7   serious   Slice views written with the driving cell   Views from an SDC without                   views of run 06 written one corner a
-                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          session; top run 04 balances the slice
-                    the slices early and boundary paths miss    session; 30 ps top hold margin.             trunk on them (-14.0 ps SS, +26.7 ps
-                    hold in flat timing.                                                                    FF); flat timing on the routed top
-                                                                                                            *open*
+                    add 25 ps to every arc, so the top clocks   ``set_driving_cell``, one corner a          session; top run 05 balances the slice
+                    the slices early and boundary paths miss    session; 30 ps top hold margin.             trunk on them (-18.8 ps SS, +20.7 ps
+                    hold in flat timing.                                                                    FF); ``make flat-timing`` on the routed
+                                                                                                            top of run 05 (FLATTIMING)
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
-                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 (limit
-                                                                re-derived after the first IR runs.         0.5%); top run 04 read 58% through
-                                                                                                            supply shorts, so top *open*
+                    own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 and
+                                                                re-derived after the first IR runs.         its rebuild (limit 0.5%); top run 05
+                                                                                                            16.5% VDD, 16.6% VSS in the channels
+                                                                                                            (limit 1.9%), *open*
    DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
                     so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
-   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     slice sign-off of run 06: setup +1.7
-                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   ps and hold +1.1 ps at SS, TT and FF
-                    two places.                                                                             in every mode
-   DR-11  minor     An ``ICGx1`` into a 22-flop key register    Gates sized or their groups buffered by     sign-off ``clocks`` of run 06: worst
-                    gives 90 ps of clock slew.                  the tree; long leaves split.                clock-pin slew 32.5 ps at TT (limit
-                                                                                                            60 ps)
+   DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     slice sign-off of run 06 and of its
+                    inputs and the tag array was placed in      about 35 ps; one place for the tag array.   rebuild by ``make signoff``: setup
+                    two places.                                                                             +1.7 ps and hold +1.1 ps at SS, TT and
+                                                                                                            FF in every mode
+   DR-11  minor     An ``ICGx1`` into a 22-flop key register    Gates sized or their groups buffered by     sign-off ``clocks`` of run 06 and of
+                    gives 90 ps of clock slew.                  the tree; long leaves split.                its rebuild: worst clock-pin slew 32.5
+                                                                                                            ps at TT (limit 60 ps)
    DR-12  minor     Without a stated L1 latency the block       L1 model latency fixed at 16 cycles,        bench ``test=workload`` prints the
                     return can't be shown full.                 within what 32 blocks in flight cover.      return's busy share
    DR-13  serious   A 64-bit block at 0x1008 is returned in     Requests carry the 16-byte aligned          bench ``test=random`` (formats 0, 1

@@ -109,6 +109,28 @@ top-route: top-global-route
 top-final: top-route
 	$(call top_stage,final,$(TOP_KEY_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
+# Slew and hold repair on the routed database (eco.tcl), then the final
+# report and the GDS of the variant 'eco', which sign-off reads.
+TOP_ECO_CORES   := 12
+TOP_ECO_RESULTS  = $(TOP_BUILD)/results/asap7/tfu_top/eco
+TOP_KEY_ECO      = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES),$(TOP_HOOKS)/eco.tcl)
+
+.PHONY: top-eco
+top-eco: top-final
+	@mkdir -p $(TOP_STAMPS) $(TOP_ECO_RESULTS)
+	@if [ "$$(cat $(TOP_STAMPS)/eco 2>/dev/null)" = "$(TOP_KEY_ECO)" ]; then \
+	  echo "tfu_top eco: up to date"; \
+	else \
+	  rm -f $(TOP_STAMPS)/eco && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_input.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_input.sdc && \
+	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_input.spef && \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  echo "$(TOP_KEY_ECO)" > $(TOP_STAMPS)/eco; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Placed timing by mode, congestion and the placement picture
 # ----------------------------------------------------------------------------

@@ -44,6 +44,11 @@ measure the figure.
    top run 04           tfu_top    clock tree    -116.1      -            -0.7       -         -      -
    top run 04           tfu_top    global route  -101.0      -19,840      -70.6      1,597     -      -
    top run 04           tfu_top    sign-off      -281.3      -42,130      -142.4     -         123    -
+   top run 05           tfu_top    placement     -140.4      -31,563      -          -         -      -
+   top run 05           tfu_top    clock tree    -140.7      -            0.0        -         -      -
+   top run 05           tfu_top    global route  -86.1       -24,387      -5.1       0         -      -
+   sign-off 4           tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
+   top run 05           tfu_top    sign-off      -114.3      -11,900      -53.1      -         0      5,120.5
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -68,3 +73,14 @@ Run ``close-16`` is the first build at 16 tag entries (a smaller slice,
 102.2 x 203.6 um), with the clock fix of record 05. It was stopped in
 detailed routing, so no routed or signed-off slice at 16 entries exists
 yet.
+
+Top run 05 (record 05) clocks the port registers in regions and keeps
+nets off the slice crossings. It was built twice: the first build was
+stopped by the loss of its machine before detailed routing, and ``make
+signoff`` then rebuilt both levels from the committed files, the slice
+as ``sign-off 4`` (the same figures as ``sign-off 3``) and the top to
+the same placement, tree and global route. Its global-route figures are
+after the hold repair there; its sign-off TNS is that of the functional
+mode at SS, and its DRC column counts router markers (the KLayout deck
+found none on its 451 windows outside the rules that stock blocks also
+break).

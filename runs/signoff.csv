@@ -23,16 +23,16 @@ tfu_top,bench_hit_latency_cycles,11
 tfu_top,bench_peak_end_ns,9327.68
 tfu_top,bench_peak_return_busy_share,1
 tfu_top,bench_peak_start_ns,4529.7
-tfu_top,cell_area_um2,5260.6
+tfu_top,cell_area_um2,5120.47
 tfu_top,core_area_um2,220955
 tfu_top,die_area_um2,223001
 tfu_top,excepted_endpoints,776
-tfu_top,exceptions,17
-tfu_top,hold_slack_ns,-0.147381
+tfu_top,exceptions,18
+tfu_top,hold_slack_ns,-0.053134
 tfu_top,max_delays_ns,0.943
 tfu_top,period_ns,0.943
-tfu_top,power_mw,228.362
-tfu_top,setup_slack_ns,-0.281303
+tfu_top,power_mw,223.032
+tfu_top,setup_slack_ns,-0.114253
 tfu_top,synth_cells,20674
 tfu_top,timed_endpoints,56291
-tfu_top,wire_length_um,868693
+tfu_top,wire_length_um,847833

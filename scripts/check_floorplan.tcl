@@ -501,6 +501,70 @@ if {[llength $problems]} {
 }
 
 # ============================================================================
+# Well taps
+# ============================================================================
+
+# The platform places taps 25 um apart in every row (tapcell -distance 25).
+# Every standard cell of this level must have a tap within that distance
+# in its own row or in a row beside it, which shares its well. The cells
+# inside a hardened block are its own check. This check stands in for the
+# sign-off's LVS wells item at the top, which counts the blocks' wells too.
+set tap_limit 25.0
+set row_pitch 0
+foreach row [$block getRows] {
+  set row_pitch [[$row getSite] getHeight]
+  break
+}
+set taps [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" && ![string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [$box yMin]
+  if {[string match TAPCELL* [$master getName]]} {
+    dict lappend taps $y $x
+  } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    lappend cells [list [$inst getName] $x $y]
+  }
+}
+set worst 0.0
+set worst_cell ""
+set far 0
+foreach cell $cells {
+  lassign $cell name x y
+  set nearest Inf
+  foreach row_y [list [expr {$y - $row_pitch}] $y [expr {$y + $row_pitch}]] {
+    if {![dict exists $taps $row_y]} {
+      continue
+    }
+    foreach tap_x [dict get $taps $row_y] {
+      set nearest [expr {min($nearest, abs($tap_x - $x))}]
+    }
+  }
+  set distance [expr {$nearest eq "Inf" ? Inf : $nearest / double($dbu)}]
+  if {$distance > $worst} {
+    set worst $distance
+    set worst_cell $name
+  }
+  if {$distance > $tap_limit} {
+    incr far
+  }
+}
+if {![llength $cells] || ![dict size $taps]} {
+  fail taps "[llength $cells] standard cells and [dict size $taps] rows with taps found"
+} elseif {$far} {
+  fail taps [format "%d of %d cells farther than %.0f um from a tap in their row or a row beside it, worst %s at %.1f um" \
+    $far [llength $cells] $tap_limit $worst_cell $worst]
+} else {
+  pass taps [format "%d cells, each within %.0f um of a tap in its row or a row beside it (worst %.1f um, %s)" \
+    [llength $cells] $tap_limit $worst $worst_cell]
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 

@@ -67,9 +67,11 @@ def run(command, log, timeout=1200, env=None):
 # Items of the CI floorplan check that stand for requirement targets.
 FLOORPLAN_ITEMS = {
     "slice": {"outline": "slice aspect 1:2", "utilization": "slice start utilization 53%",
-              "pins": "slice pins on the spine edge", "routing_layers": "slice routing M1 to M6"},
+              "pins": "slice pins on the spine edge", "routing_layers": "slice routing M1 to M6",
+              "taps": "slice well taps within 25 um"},
     "top": {"outline": "top near square", "macro_orientation": "channels at most 10 um",
-            "pins": "top pin edges", "routing_layers": "top routing M1 to M7, M8 and M9 power only"},
+            "pins": "top pin edges", "routing_layers": "top routing M1 to M7, M8 and M9 power only",
+            "taps": "top well taps within 25 um"},
 }
 
 

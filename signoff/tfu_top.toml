@@ -6,10 +6,15 @@ include  = ["signoff/tfu_top.limits.toml", "signoff/tfu_top_bumps.toml"]
 design   = "designs/tfu_top.json"
 patience = 3
 
+# The flow variant whose layout is judged: base from make top-final, eco
+# from make top-eco (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow_top/results/asap7/tfu_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/asap7/tfu_top/base/6_final.odb"
-gds   = "build/flow_top/results/asap7/tfu_top/base/6_final.gds"
+odb   = "build/flow_top/results/asap7/tfu_top/$variant/6_final.odb"
+gds   = "build/flow_top/results/asap7/tfu_top/$variant/6_final.gds"
 
 # ============================================================================
 # Macros

@@ -1,0 +1,253 @@
+.. ===========================================================================
+.. tfu_top-05-route.rst : port register regions, clean crossings, sign-off
+.. ===========================================================================
+
+============================================================
+tfu_top run 05: port register regions, route and sign-off
+============================================================
+
+1. Run
+======
+
+The top was synthesised and placed again on the same slice views as run 04,
+since the SDC now holds the slices' tied ``fetch_slot[4]`` at 0. Placement
+ended at -140.4 ps at SS in the functional mode, as in run 04. The changes
+of this run are all in the clock tree and global route steps.
+
+2. Port registers in regions
+============================
+
+Run 04 fed late port registers from taps at the clock port and sign-off
+read 223.9 ps of port register skew against 47.2 ps. In this run the
+registers on port paths are grouped before the tree by location, in
+squares of 60 um, each group on a net of its own behind a region root
+buffer. A clock gate that feeds port registers is a region by itself. The
+tree builder then balances each region on its own:
+
+.. code-block:: text
+
+   Port register clock pins in regions: 2021 in 38 regions of 60.0 um,
+   4 of them behind clock gates, each gate in a region of its own
+
+After the tree every root is moved off the tree builder's macro branch
+onto the nearest main tree net whose arrival leaves room for the region's
+own insertion, with delay buffers beside the root for the rest. A root
+more than 40 um from its tap gets a strong buffer beside the tap, so that
+its long branch does not load the tap net. The regions are then corrected
+one at a time over up to six rounds of legalisation, on the mean of their
+SS and FF error. Within a region the registers spread by 15 ps at most.
+
+.. code-block:: text
+
+   Region round 0: 24 regions corrected
+   Region round 4: 1 regions corrected
+   Region round 5: 0 regions corrected
+   Port registers of core_clk: 2021, at most 43.5 / 25.5 ps off the mean
+   of 622.8 / 347.4 ps (SS / FF)
+
+The worst region (57 registers in the south-west corner of the south
+strip) has no main tree net within 100 um. Its long branch scales less
+from FF to SS than the tree does, so it sits 35 ps early at SS and 26 ps
+late at FF.
+
+3. Slice crossings
+==================
+
+Run 04 routed six nets straight across slices, where no horizontal layer
+is free, and they left 222 M6 shorts. A net between two points beside the
+same slice row that spans a slice is now found by ``slice_crossings.tcl``,
+and a buffer at either end is moved into the spine or edge strip next to
+the row. Before the tree 9 placement buffers were moved. At global route
+the first attempt of this run still overflowed on two clock nets that the
+tree builder had drawn across slices (``delaynet_87_core_clk`` and
+``clknet_1_1__leaf_clk_regs``, 356 gcells). The global route step now runs
+the same search on signal and clock nets, which moved 4 buffers, and
+global routing then ended without overflow:
+
+.. code-block:: text
+
+   Total          8661558       1476505           17.05%             0 /  0 /  0
+
+4. Global route and repair
+==========================
+
+The global route step repairs slew and capacitance, then hold with
+``test_mode`` free, each followed by an incremental route. Setup is not
+repaired there: in an earlier attempt of this run a setup repair on
+global-route parasitics made no progress in 20 minutes, and the misses
+that it worked on are on the result interface (section 6), where sizing
+and buffering gain little. An incremental route opened before that repair
+stopped with GRT-0229 (an edge usage of 65535), so each route is opened
+after its repair, as in the stock step. The figures are those of the
+rebuild on a new machine (section 5), which repeated the first attempt's
+placement, tree and global route exactly:
+
+.. code-block:: text
+
+   global route, before repair   setup -86.0 ps   hold -51.7 ps
+   repair_design                 132 slew misses, 65 cells resized, 44 buffers
+   repair_timing -hold           573 endpoints, 660 hold buffers
+   after repair                  setup -86.1 ps, TNS -24,387 ps (func)   hold -5.1 ps
+
+Of the 498 endpoints that fail setup in the functional mode at global
+route, 434 are reached from ``res_ready`` (section 6):
+
+.. code-block:: text
+
+   count   worst (ps)  startpoint -> endpoint
+     359     -85.0     res_ready -> result FIFO result registers
+      75     -86.1     res_ready -> result FIFO pointers and counts
+      18     -67.0     u_address.line_base -> u_address.l1_req_addr
+       8     -47.3     l1_ret_valid, l1_ret_tag -> u_return.return_valid
+      20     -24.2     result registers -> res_data
+      17     -13.5     req_valid -> u_request credits and req_ready
+
+5. Rebuild, detailed route and GDS
+==================================
+
+The build folder was lost with the machine before this run's detailed
+route, so ``make signoff`` rebuilt both levels from the committed files:
+the slice to its ECO and views in 61 minutes (the same 41,620 cells and
+5,245.8 um2 as ``runs/tfu_slice-06``), then the top in 107 minutes. The
+top repeated placement, tree and global route exactly (the same 4,768
+hold buffers after the tree, the same regions, 0 overflow). Detailed
+routing on 12 threads took 1 h 08 min and 15.9 GB and ended with no
+violation (run 04: 123, all on the slice crossings):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:08:29[h:]min:sec. CPU time: user 31952.20 sys 1262.83 (808%). Peak memory: 15914976KB.
+
+The final database holds 33,308 cells besides 8 slices, 18,270 taps and
+163,999 fill cells: 6,681 registers, 12,488 repair buffers and 1,260
+clock buffers and inverters, 5,120 um2 of cell area in all.
+
+6. Sign-off of the routed top
+=============================
+
+``signoff run signoff/tfu_top.toml`` on this build (functional, shift and
+MBIST modes, SS, TT and FF): 22 checks pass, and these fail or stay open:
+
+.. code-block:: text
+
+   slack       setup/func/SS     -114.3 ps  line_base -> l1_req_addr, 401 of 15,482 endpoints, 11.9 ns in all
+               output_setup/SS   -111.4 ps  result registers -> res_data, 105 of 1,006 endpoints
+               hold/func/FF       -53.1 ps  req_data -> u_request.sample_data, 796 of 15,401 endpoints
+               hold/shift/FF      -53.1 ps  as above, 830 of 22,233 endpoints
+               removal/shift/FF    -5.7 ps  presetn -> u_core_crossing_reset, 2 of 12 endpoints
+   electrical  slew/*/SS          173 pins over 320 ps, worst 517.7 ps at _10861_/A
+   clocks      port_skew/*/SS     144.5 ps against 47.2 ps, 291 of 2,017 port registers over
+               port_skew/*/FF      75.4 ps, 268 over
+   ir          drop/VDD            16.5% (limit 1.9%) at clkbuf_region_0_tap (230.4, 145.0) um
+               drop/VSS            16.6% at clkbuf_1_0_0_clk (230.7, 145.3) um
+   lvs         wells              2,984 n-wells of the slices' GDS reach no tap (tool row, section 7)
+
+The routing and LVS shorts of run 04 are gone, and ``gatesim`` (MBIST and
+scan on the netlists), ``crossings``, ``constrained``, ``sdc``, ``grid``,
+``equiv`` and ``power`` pass. Four pending rows of run 04 failed as
+"nothing fails under the pending row", and are removed.
+
+7. Causes
+=========
+
+Port registers after routing
+----------------------------
+
+The regions were balanced at the tree on placement estimates, within
+43.5 ps at SS. On the routed wires their arrivals moved: the worst port
+register, ``u_request.sample_data[5]``, sees the clock at 407 ps at SS
+against a mean of 551.5 ps, and the registers inside, such as
+``u_address.line_base``, at up to 671 ps. Most setup and hold misses
+follow from that spread:
+
+- ``line_base -> l1_req_addr`` is launched at 671 ps and captured by a
+  port register of region 17 at 500 ps, 171 ps of skew against a path
+  that has 943 ps less 48 ps setup and 28 ps uncertainty.
+- ``req_data -> sample_data`` hold at FF: the input is referenced to a
+  register at 332 ps and captured at 430 ps (region 19, three delay
+  buffers), with the 5% derates on either side.
+
+The next run balances the regions again on the routed parasitics, as a
+scripted step after routing (the correction rounds of ``post_cts.tcl`` on
+extracted wires), and estimates the clock wires at the tree on the layers
+that the router then uses.
+
+Result interface
+----------------
+
+``res_ready`` arrives 420 ps after the mean clock at the south edge and
+fans out to the load enables of 384 result registers and the pointers of
+eight result FIFOs, which sit in the spine next to their FIFOs, about
+240 um away. At global route 434 of the 498 failing endpoints were on
+that path (-86 ps): about 190 ps go up from the pin to the spine in
+buffers and long wires, 220 ps in the load logic and its fanout. The
+result registers then drive ``res_data`` back down to the south edge
+(-111 ps at sign-off). Placing the result stage next to its pins, or
+registering ``res_ready`` behind a skid buffer, removes both wires from
+the cycle; the second is an RTL change, for which this report is the
+reason.
+
+IR drop in the channels
+-----------------------
+
+Of 215,585 supply pins at the top, 41,862 drop more than 5%, all in the
+three 9.9 um channels between the slice columns and in the 10 um edge
+strips (x = 0 to 10, 110 to 125, 220 to 235, 330 to 345 and 450 um). The
+clock trunk's buffers sit in the middle channel. In the grid of
+``pdn.tcl`` those rows reach the upper layers only through the thin M5
+straps (0.12 um every 5.4 um), which join M6, and so M7, only in the bands
+at the spine and in the edge strips, about 200 um away: M6 is kept free
+elsewhere for the load-return wires, and the slices block it. The next
+floorplan joins the channels' M5 straps to the M7 straps above them
+through short M6 pieces inside each channel, or widens those M5 straps.
+
+LVS wells (tool)
+----------------
+
+Run again with signoff 1.6: the item still counts the 2,984 n-wells of
+the slices' merged GDS against the top's taps only, although the slices
+are noted as not checked inside. It stays a ``tool:`` row; the slice's own
+run passes wells. The own check that stands in is the well tap item of
+``scripts/check_floorplan.tcl``, run by ``make check-targets``: every
+standard cell of a level within 25 um (the platform's tap distance) of a
+tap in its row or a row beside it. On the placed databases of this build
+it passes at both levels (worst 12.5 um, 26,512 top cells and 36,410
+slice cells), and on ``tests/cases/bad_taps.tcl``, the placed top with
+the 814 taps of the spine taken out, it fails:
+
+.. code-block:: text
+
+   FAIL taps: 5656 of 26512 cells farther than 25 um from a tap in their row or a row beside it,
+   worst u_result.g_lane\[5\].u_fifo/read_pointer\[2\]$_SDFFE_PN0P_ at 149.6 um
+
+8. Repair after routing (stopped)
+=================================
+
+``make top-eco`` runs ``flow/tfu_top/eco.tcl`` on the routed database with
+the flow's extracted parasitics: ``repair_design`` for slew and
+capacitance, then hold with ``test_mode`` free and a 15 ps margin (the
+session read the worst hold 10.4 ps better than the sign-off: -42.7
+against -53.1 ps at FF). Unchanged cells are locked while the new and
+resized ones are legalised, and only the wires of their nets are taken
+away. The repairs themselves did what was asked:
+
+.. code-block:: text
+
+   ECO before       setup WNS  -114.3 ps  TNS  -36022.0 ps (SS)   hold WNS   -42.7 ps  TNS  -4423.0 ps (FF)
+   [INFO RSZ-0034] Found 309 slew violations.
+   [INFO RSZ-0039] Resized 84 instances.
+   [INFO RSZ-0038] Inserted 125 buffers in 225 nets.
+   [INFO RSZ-0046] Found 3676 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4387 hold buffers.
+   ECO after hold   setup WNS  -114.3 ps  TNS  -35295.0 ps (SS)   hold WNS    15.0 ps  TNS      0.0 ps (FF)
+   ECO: 4596 new, resized or moved cells; wires of 4198 nets removed
+
+The detailed router then started over on every net of the top, both
+after a full global route in the session and after an incremental one
+alone (track assignment of 165,464 vertical wires, as many as in the
+first route), at a third of the first route's pace on six threads. Both
+attempts were stopped in the router's first pass, since a full route on
+six threads would not have ended in time for a sign-off in this
+session. No database of the repair was kept. A third attempt routes
+on 12 threads, as the first route did.

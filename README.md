@@ -16,12 +16,16 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 The slice (16 tag entries) is routed, streamed, closed by a threshold-swap
 ECO and signed off: **SIGNOFF PASS** on all 27 checks of `tfu_slice`. The
 top is placed on the slice's views, clocked by its own trunk to the
-slices, routed (123 router violations left) and streamed, and its whole
-sign-off was run once. It fails on timing, the six nets that cross a
-slice, IR and LVS, port register skew and two interface pin lists; every
-item stands in `signoff/pending` with its figure and is explained in
-`runs/tfu_top-04-route.rst`. **DIKDIK-TFU is not signed off.** The runs
-behind every figure below are recorded in `runs/`.
+slices and by port register regions, routed with no router violation and
+streamed, and its whole sign-off was run on the build of `make signoff`
+(run 05). It fails on setup and output setup at SS (result and L1 request
+interfaces), hold at FF, slew, port register skew and IR drop in the
+channels; every item stands in `signoff/pending` with its figure and is
+explained in `runs/tfu_top-05-route.rst`. LVS wells stays open as a
+`tool:` row (below). **DIKDIK-TFU is not signed off.** The runs behind
+every figure below are recorded in `runs/`.
+
+![routed top](runs/tfu_top_routed.png)
 
 ## Targets and results
 
@@ -33,16 +37,16 @@ with the run that measured each.
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 10 alone, 11 sustained | testbench `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup -281.3 ps, output setup -87.0 ps at SS | sign-off of `tfu_top`, `runs/tfu_top-04-route.rst` |
-| hold at FF | met | slice +1.1 ps; top -142.4 ps | as above |
-| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top 58% read through supply shorts to clock-tap nets, not a grid figure | sign-off of both levels |
+| | | top: setup -114.3 ps, output setup -111.4 ps at SS | sign-off of `tfu_top`, `runs/tfu_top-05-route.rst` |
+| hold at FF | met | slice +1.1 ps; top -53.1 ps | as above |
+| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top 16.5% (VDD) and 16.6% (VSS), in the channels between slice columns | sign-off of both levels, run 05 |
 | SLVT share | at most 35% of cells | slice 16.3%, top 4.2%, all levels 15.5% (placed, 32 entries) | `scripts/check_targets.py` |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um | 457.8 x 487.1 um die (223,000 um2), 9.88 um channels | `runs/tfu_top-04-route.rst` |
+| top floorplan | near square, channels at most 10 um | 457.8 x 487.1 um die, outline 223,000 um2, 9.88 um channels | `runs/tfu_top-05-route.rst` |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
 | scan | full scan | slice 4 chains, top 37 chains, every chain shifted | `scripts/scan_shift.sh` on placed netlists |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, RTL and slice netlists | testbench `test=mbist`, sign-off gatesim |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 32,932 logic cells (41,620 placed); top about 25,500 placed (32-entry run) | sign-off of `tfu_slice`, `runs/tfu_top-02-place.rst` |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (run 05) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 20,674 synthesised, 33,308 routed (12,488 of them repair buffers) | sign-off of both levels, `runs/tfu_top-05-route.rst` |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -76,7 +80,7 @@ Each ends with `N passed, N failed` and fails on any missing input.
 |---|---|---|
 | `make scan-shift LEVEL=tfu_slice` or `tfu_top` | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of the level's netlist |
 | `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics |
-| `make check-targets` | `scripts/check_targets.py` | floorplan, Vt mix, clock trees and the IR sum of both levels |
+| `make check-targets` | `scripts/check_targets.py` | floorplan, well taps, Vt mix, clock trees and the IR sum of both levels |
 | `make check-x` | `scripts/check_x.sh` | no control output unknown after reset (Icarus, four-state) |
 
 The project needs these installed tools: `signoff` (the project's sign-off
@@ -107,3 +111,14 @@ failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
 runs `signoff` on both and then the own scripts, and prints one line for
 each step. `make handoff` copies the GDS, LEF, Liberty, netlist, SPEF and
 SDC of each level into `build/handoff`.
+
+One item of `signoff` can't serve this design and stays open as a
+`tool:` row in `signoff/pending`: LVS `wells` at the top counts the
+2,984 n-wells inside the slices' merged GDS against the top's taps only,
+although it notes the slices as not checked inside. The slice's own
+sign-off passes `wells`, and the own check that stands in is the well
+tap item of `make check-targets` (`scripts/check_floorplan.tcl`): every
+standard cell of each level within 25 um, the platform's tap distance, of
+a tap in its row or a row beside it. It passes on both levels (worst
+12.5 um) and fails on `tests/cases/bad_taps.tcl`, a placed top with 814
+taps taken out.
