@@ -251,3 +251,45 @@ attempts were stopped in the router's first pass, since a full route on
 six threads would not have ended in time for a sign-off in this
 session. No database of the repair was kept. A third attempt routes
 on 12 threads, as the first route did.
+
+9. make signoff
+===============
+
+``make signoff`` (``JOBS=8``) ran once on this machine from a clean build
+folder, at commit ``ee092a0`` for the layouts, with the verdict match of
+``c276cbd`` and the well tap item of ``d0baeeb`` in place by the time
+their steps ran. Its summary:
+
+.. code-block:: text
+
+   PASS  slice-build          61 min
+   FAIL  signoff-slice        20 min  (verdict: SIGNOFF PASS tfu_slice: 27 passed; ...)
+   PASS  scan-shift-slice      1 min
+   PASS  top-build           107 min
+   FAIL  signoff-top          47 min  (verdict: SIGNOFF FAIL tfu_top (not signed off): 22 passed; ...)
+   PASS  scan-shift-top       33 min
+   PASS  check-x               0 min
+   FAIL  flat-timing          27 min
+   FAIL  check-targets         1 min
+   5 passed, 4 failed
+
+- ``signoff-slice`` is a pass: the step compared the last line with
+  ``SIGNOFF PASS`` alone, and signoff 1.6 appends the level and the
+  check count. ``c276cbd`` accepts that line; the run had already read
+  the old script.
+- ``signoff-top`` is the sign-off of section 6. With the pending rows of
+  ``d0baeeb`` an ``--only`` run of the failing checks (slack,
+  electrical, clocks, ir, lvs, routing) reads OPEN on all of them and
+  PASS on routing.
+- ``scan-shift-top`` shifted every one of the 37 top chains and the 4
+  chains of each slice on the final netlists of both levels in Icarus
+  (78 passed), in 33 minutes.
+- ``flat-timing`` links both final netlists, each slice with its own
+  SPEF: setup -146.1 ps at SS and hold -45.8 ps at FF in the functional
+  mode, and hold on paths through the slice pins -16.3 ps at SS and
+  -37.4 ps at FF (the top's 30 ps margin of DR-7 not met). The same
+  port register spread as in section 7 drives it.
+- ``check-targets`` passes every floorplan, well tap, Vt and clock item
+  (SLVT 17.0% slice, 11.2% top, 16.5% over all levels) and fails the IR
+  sum: slice 0.27% plus top 16.53% for VDD (16.90% for VSS) against
+  2.4% at the workload's power.

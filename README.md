@@ -40,11 +40,11 @@ with the run that measured each.
 | | | top: setup -114.3 ps, output setup -111.4 ps at SS | sign-off of `tfu_top`, `runs/tfu_top-05-route.rst` |
 | hold at FF | met | slice +1.1 ps; top -53.1 ps | as above |
 | static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top 16.5% (VDD) and 16.6% (VSS), in the channels between slice columns | sign-off of both levels, run 05 |
-| SLVT share | at most 35% of cells | slice 16.3%, top 4.2%, all levels 15.5% (placed, 32 entries) | `scripts/check_targets.py` |
+| SLVT share | at most 35% of cells | slice 17.0%, top 11.2%, all levels 16.5% (routed) | `scripts/check_targets.py`, `make signoff` of run 05 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
 | top floorplan | near square, channels at most 10 um | 457.8 x 487.1 um die, outline 223,000 um2, 9.88 um channels | `runs/tfu_top-05-route.rst` |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted | `scripts/scan_shift.sh` on placed netlists |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the final netlists of both levels (78 passed) | `scripts/scan_shift.sh`, `make signoff` of run 05 |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (run 05) |
 | size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 20,674 synthesised, 33,308 routed (12,488 of them repair buffers) | sign-off of both levels, `runs/tfu_top-05-route.rst` |
 
@@ -109,7 +109,12 @@ failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
 
 `make signoff` builds both levels to GDS (the slice with its ECO stage),
 runs `signoff` on both and then the own scripts, and prints one line for
-each step. `make handoff` copies the GDS, LEF, Liberty, netlist, SPEF and
+each step. It ran once from a clean build folder (run 05, about 5 hours
+on 15 cores): both layouts built, the slice signed off, scan shift through
+every chain of both final netlists and the four-state check passed; the
+top's sign-off, flat timing (setup -146.1 ps at SS, hold -45.8 ps at FF,
+-37.4 ps through the slice pins) and the IR sum (16.8% against 2.4%)
+failed. `runs/tfu_top-05-route.rst` gives its summary and the causes. `make handoff` copies the GDS, LEF, Liberty, netlist, SPEF and
 SDC of each level into `build/handoff`.
 
 One item of `signoff` can't serve this design and stays open as a
