@@ -126,6 +126,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_input.sdc && \
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_input.spef && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  echo "$(TOP_KEY_ECO)" > $(TOP_STAMPS)/eco; \

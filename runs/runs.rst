@@ -49,6 +49,7 @@ measure the figure.
    top run 05           tfu_top    global route  -86.1       -24,387      -5.1       0         -      -
    sign-off 4           tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
    top run 05           tfu_top    sign-off      -114.3      -11,900      -53.1      -         0      5,120.5
+   top run 05 eco       tfu_top    sign-off      -121.5      -12,300      -32.4      -         0      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -84,3 +85,7 @@ after the hold repair there; its sign-off TNS is that of the functional
 mode at SS, and its DRC column counts router markers (the KLayout deck
 found none on its 451 windows outside the rules that stock blocks also
 break).
+
+Run ``top run 05 eco`` is the repair after routing of record 05
+(``make top-eco``), judged by an ``--only`` sign-off without drc; its DRC
+column counts router markers.

@@ -221,8 +221,8 @@ the 814 taps of the spine taken out, it fails:
    FAIL taps: 5656 of 26512 cells farther than 25 um from a tap in their row or a row beside it,
    worst u_result.g_lane\[5\].u_fifo/read_pointer\[2\]$_SDFFE_PN0P_ at 149.6 um
 
-8. Repair after routing (stopped)
-=================================
+8. Repair after routing
+=======================
 
 ``make top-eco`` runs ``flow/tfu_top/eco.tcl`` on the routed database with
 the flow's extracted parasitics: ``repair_design`` for slew and
@@ -249,8 +249,36 @@ alone (track assignment of 165,464 vertical wires, as many as in the
 first route), at a third of the first route's pace on six threads. Both
 attempts were stopped in the router's first pass, since a full route on
 six threads would not have ended in time for a sign-off in this
-session. No database of the repair was kept. A third attempt routes
-on 12 threads, as the first route did.
+session. No database of those attempts was kept.
+
+A third attempt, the same script on 12 threads (``make top-eco``, variant
+``eco``), routed every net again in 50 min 54 s to no violation and
+wrote the GDS. An ``--only`` sign-off of the variant (``-D
+variant=eco``; every check but drc, rtl, mutants, bench, coverage,
+design and lock, which the repair does not touch or which take most of
+the time) read, against section 6:
+
+.. code-block:: text
+
+                         run 05            run 05 after the repair
+   setup/func/SS         -114.3 ps (401)   -121.5 ps (402 endpoints)
+   output_setup/SS       -111.4 ps (105)   -110.1 ps (99)
+   hold/func/FF           -53.1 ps (796)    -32.4 ps (257)
+   hold/shift/FF          -53.1 ps (830)    -33.2 ps (293, scan_en -> u_return.return_slot)
+   removal/shift/FF        -5.7 ps          -6.8 ps; -0.5 ps at TT, not listed
+   slew/SS                 173 pins, 517.7   21 pins, worst 463.5 ps at place14726/A
+   port_skew/SS           144.5 ps          141.0 ps
+   drop/VDD                16.5%             16.7%
+   equiv, gatesim, routing, crossings, sdc, constrained   pass
+
+The repair halved the hold misses and removed most slew misses, but the
+session read the worst hold at +15.0 ps after it where the sign-off reads
+-32.4 ps: the hold buffers it chose (``BUFx2`` RVT, about 11.5 ps each at
+FF) were sized on its own parasitics with both corners loaded. The
+variant is not yet the one that ``make signoff`` judges; the next run
+repairs hold at FF alone, on the sign-off's parasitics, after the port
+register regions are balanced again, and keeps the router to the changed
+nets.
 
 9. make signoff
 ===============

@@ -70,6 +70,7 @@ levels. Other targets:
 | `make slice-abstract`  | slice to GDS, its ECO stage and its views for the top    |
 | `make top-place`       | top flow through detailed placement                      |
 | `make top-final`       | top flow to GDS                                          |
+| `make top-eco`         | slew and hold repair on the routed top, variant `eco` (not yet judged by `make signoff`) |
 | `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
 | `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff` |
 
@@ -109,7 +110,7 @@ failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
 
 `make signoff` builds both levels to GDS (the slice with its ECO stage),
 runs `signoff` on both and then the own scripts, and prints one line for
-each step. It ran once from a clean build folder (run 05, about 5 hours
+each step. It ran once from a clean build folder (run 05, 4 h 40 min
 on 15 cores): both layouts built, the slice signed off, scan shift through
 every chain of both final netlists and the four-state check passed; the
 top's sign-off, flat timing (setup -146.1 ps at SS, hold -45.8 ps at FF,
