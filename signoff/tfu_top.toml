@@ -47,6 +47,19 @@ name = "mbist"
 sdc  = ["constraints/tfu_top_mbist.sdc"]
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# Activity comes from the peak case at the end of the workload run, where
+# every footprint straddles a fold into four blocks and misses, the block
+# return is busy in every cycle and lrb_in flips half its bits per cycle.
+# The window leaves out the first and last tenth of its requests.
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+
+# ============================================================================
 # Structure
 # ============================================================================
 
