@@ -3,7 +3,9 @@ tfu_slice,bench_cycles,10874
 tfu_slice,bench_hit_footprints_per_cycle,8
 tfu_slice,bench_hit_latency_cycles,11
 tfu_slice,bench_peak_end_ns,9327.68
-tfu_slice,bench_peak_return_busy_share,1
+tfu_slice,bench_peak_four_block_share,1
+tfu_slice,bench_peak_lrb_toggle_rate,0.5
+tfu_slice,bench_peak_return_busy_pct,100
 tfu_slice,bench_peak_start_ns,4529.7
 tfu_slice,cell_area_um2,5245.81
 tfu_slice,core_area_um2,20481.3
@@ -21,7 +23,9 @@ tfu_top,bench_cycles,10874
 tfu_top,bench_hit_footprints_per_cycle,8
 tfu_top,bench_hit_latency_cycles,11
 tfu_top,bench_peak_end_ns,9327.68
-tfu_top,bench_peak_return_busy_share,1
+tfu_top,bench_peak_four_block_share,1
+tfu_top,bench_peak_lrb_toggle_rate,0.5
+tfu_top,bench_peak_return_busy_pct,100
 tfu_top,bench_peak_start_ns,4529.7
 tfu_top,cell_area_um2,5120.47
 tfu_top,core_area_um2,220955
