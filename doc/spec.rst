@@ -414,12 +414,15 @@ one-block-per-cycle return full.
    test=workload                      hit throughput and latency, a request
                                       taken in every cycle, a descriptor write
                                       and MBIST start under sustained hits, then
-                                      the peak workload with the return busy share
+                                      the peak workload (section 10.2)
    test=random, seeds 1 to 3          random traffic over every map type, format
-                                      and ETC2 mode, ``res_ready`` toggling, returns
-                                      out of order
+                                      and ETC2 mode, random ``res_ready`` stalls,
+                                      returns out of order
    test=corners                       fold corners and edges at 4, 8 and 2,048
-                                      texels, returns at the least round trip
+                                      texels, returns at the least round trip,
+                                      then the corner and hit cases with
+                                      ``res_ready`` toggling in every cycle and
+                                      with random stalls (section 10.1)
    test=core_reset                    ``rst_n`` alone in mid-traffic with credits
                                       spent, stale returns, first credit at edge 5,
                                       and a 20 ns reset under sustained hits
@@ -435,6 +438,65 @@ one-block-per-cycle return full.
                                       one tap missing alone, five entries pending
    =================================  ===============================================
 
+10.1 Results and latency
+------------------------
+
+Every result is checked against the case in request order, and a result
+taken with no request outstanding fails the run. While ``res_valid`` waits
+with ``res_ready`` low, ``res_valid`` and ``res_data`` must hold. The
+backpressure passes of ``test=corners`` offer every request of the corner
+case (322) and then of the hit case (600) again, once with ``res_ready``
+toggling at every edge and once with random stalls. In the corner case
+requests are offered in 60% and ``res_ready`` is high in 50% of the cycles,
+and in the hit case requests come in every cycle with ``res_ready`` high in
+50%. Hits arrive faster than the result port drains them, so the result
+FIFOs fill and the slices wait for result credits. Each pass fails unless it
+takes exactly as many requests and results as the case holds and holds a
+result with ``res_ready`` low at least once.
+
+Hit latency is judged against the limit of 12 cycles from the edge that
+takes a request to the edge that takes its result, not against the
+pipeline's present figures. The workload run prints the worst sustained
+hit as ``hit_latency_cycles``, and the lone hit of ``test=misses`` must
+raise ``res_valid`` with ``res_ready`` low by edge 11. The bench drives
+``res_ready`` after the falling edge and reads ``res_valid`` only at rising
+edges, so no check depends on ``res_valid`` answering ``res_ready`` in the
+same cycle.
+
+10.2 Peak workload
+------------------
+
+The peak case ends the workload run. Each of its 200 requests carries eight
+footprints on 2,048-texel maps, six octahedral and two dual-paraboloid, and
+each footprint straddles a fold into four blocks that its lane has not used
+before, so every tap misses. The eight slices can take more blocks than the
+return's one per cycle, so the 128-bit return stays full. The bench flips
+exactly 256 of the 512 ``lrb_in`` bits at every edge, in this run as in
+every other.
+
+The window between the figures ``peak_start_ns`` and ``peak_end_ns`` leaves
+out the first and last 20 requests, and the sign-off's power check takes its
+activity from that window at both levels. The bench folds every footprint
+itself, by the interface document (section 2.4), and fails the run if a
+footprint of the window lands in fewer than four blocks or does not fold,
+if the block fetches differ from the blocks of the case, if the return is
+idle in any cycle of the window, or if ``lrb_out`` does not toggle half its
+bits. The window's figures from the top's bench run (``signoff run
+signoff/tfu_top.toml --only lock,design,bench``) are listed below.
+
+.. table:: Peak window of test=workload
+
+   ==========================  ==========  ================================
+   figure                      value       count
+   ==========================  ==========  ================================
+   peak_four_block_share       1.000       1,280 of 1,280 footprints
+   peak_return_busy_pct        100.0       5,088 of 5,088 cycles
+   peak_lrb_toggle_rate        0.500       256 of 512 bits in each cycle
+   ==========================  ==========  ================================
+
+10.3 Coverage and mutants
+-------------------------
+
 The sign-off's coverage and mutation checks run on these runs in CI. In the
 run of 25 December (``build/signoff/func2``) the runs covered 90% of the
 RTL's lines and branches, and every drawn mutant but one was caught or set
@@ -445,19 +507,32 @@ the APB side holds its request toggle at 0 for at least two ``pclk`` edges,
 so the core side sees no request edge in the extra cycle and no port
 behaviour can show the change. It stays listed here as a known survivor.
 
-The slice's sign-off run of the 16-entry layout (``runs/tfu_slice-06``)
-drew two more survivors, and a reset under sustained hits was added to
-``test=core_reset`` for them. Both still survive, and neither changes a
-port in any cycle of the twelve runs:
+The slice's sign-off run of the 16-entry layout (run 06 of the slice) drew
+two more survivors, numbers 23 and 90. A 20 ns reset under sustained hits
+was added to ``test=core_reset`` for the first, and the ``res_ready``
+toggling pass of ``test=corners``, which holds footprints at the tag stage
+without a result credit, for the second. Both still survive, because
+neither can change a port under the rules of the interface document:
 
-- Mutant 23 leaves ``texel_valid`` of the cache without its reset. The
-  register ahead of it, ``lookup_valid``, is reset at the same edge, so the
-  two designs differ only at a slice's first reset edge. The slice's reset
-  is a register of the synchronised core reset, which holds it for at
-  least two edges, and by the second one the filter's valid bits are reset
-  and drop the extra value. A slice reset of one edge would show it, and
-  the top never makes one.
+- Mutant 23 holds ``rst_n`` at 1 in the reset of the cache's
+  ``texel_valid``. The register ahead of it, ``lookup_valid``, is reset, so
+  the two designs differ only after the first edge of a slice reset that
+  meets a footprint in the SRAM read. At the second reset edge the stale bit
+  loads the filter's B1 registers once more, but B1's valid bit is reset at
+  that edge, and the next footprint loads B1 again before B2 reads it. Only
+  a slice reset of one edge would let the bit through as an extra result.
+  The slice reset is a top register behind the core reset synchroniser,
+  whose two flops clear without a clock, so any ``rst_n`` pulse, even one
+  shorter than a cycle, holds the slices in reset for at least two edges.
+  In ``test_mode`` the synchroniser is bypassed, but the 20 ns minimum
+  still covers two edges of the 10 ns shift clock. The tool's proof finds
+  the difference only on the slice alone, where its ``rst_n`` may stay low
+  for one edge.
 - Mutant 90 holds the tag head's ``lookup_enable`` at 1. It drives only the
-  SRAMs' enable, so the SRAMs read in more cycles, and the texel register
-  loads only one edge after a read that the tag stage asked for. Only the
-  SRAM clock activity, and so the power figure, shows the change.
+  SRAM clock gates and ``ce_in``, so the SRAMs also read in cycles without
+  a lookup. Every real read already has ``lookup_enable`` at 1, and the
+  texel register loads only at the edge after such a read, from that read's
+  data, so the extra reads change ``rd_out`` only in cycles whose data
+  nothing takes. MBIST selects its own access. Only the SRAM clock activity,
+  and so the power figure, shows the change. The tool's rule for reads that
+  no output uses did not decide it in its time.
