@@ -23,8 +23,8 @@ specification carries, and the test or run that covers it. A run marked
    =====  ========  ==========================================  ==========================================  ==========================================
    DR-1   serious   Two sample credits with a registered        Sample buffer of 6 and result FIFO of 8     bench ``test=workload``:
                     return give a 5-edge loop, so a lane        entries, each at least its credit loop      ``hit_footprints_per_cycle`` 8.0;
-                    takes 0.4 footprints per cycle. The result  (specification 2.4), both bypassed when     ``test=random`` with ``res_ready``
-                    loop is 8 edges.                            empty.                                      toggling
+                    takes 0.4 footprints per cycle. The result  (specification 2.4), both bypassed when     ``test=corners`` with ``res_ready``
+                    loop is 8 edges.                            empty.                                      toggling every cycle
    DR-2   serious   After one APB write both toggles are 1. A   Crossing flops of both domains reset by     bench ``test=apb_reset`` and
                     core reset alone replays the write, an      either reset, synchronised into each        ``test=core_reset``: each reset alone
                     APB reset alone writes zeros, and a         domain; a pending access ends with          in each cycle of a transfer, and an
@@ -66,7 +66,7 @@ specification carries, and the test or run that covers it. A run marked
                     gives 90 ps of clock slew.                  the tree; long leaves split.                its rebuild: worst clock-pin slew 32.5
                                                                                                             ps at TT (limit 60 ps)
    DR-12  minor     Without a stated L1 latency the block       L1 model latency fixed at 16 cycles,        bench ``test=workload`` prints the
-                    return can't be shown full.                 within what 32 blocks in flight cover.      return's busy share
+                    return can't be shown full.                 within what 32 blocks in flight cover.      return's busy percentage, 100.0
    DR-13  serious   A 64-bit block at 0x1008 is returned in     Requests carry the 16-byte aligned          bench ``test=random`` (formats 0, 1
                     bits 127:64 by one L1 and 63:0 by           address; the block is in bits 63:0 or       and 3 at odd block columns);
                     another, so every odd block decodes as      127:64 by address bit 3 (interface 3.1).    model self-test
