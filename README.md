@@ -84,10 +84,17 @@ Each ends with `N passed, N failed` and fails on any missing input.
 | `make check-targets` | `scripts/check_targets.py` | floorplan, well taps, Vt mix, clock trees and the IR sum of both levels |
 | `make check-x` | `scripts/check_x.sh` | no control output unknown after reset (Icarus, four-state) |
 
-The project needs these installed tools: `signoff` (the project's sign-off
-command), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator,
-Icarus Verilog, Python 3 and, for `make model`, Debian's `rumur` package.
-`build/` is the build folder.
+CI runs `.ci/run`, which installs from Debian's packages whatever `make ci`
+calls and the machine lacks (Icarus Verilog, Verilator, g++, Python 3, Tcl,
+make and time), and NumPy for the placement pictures. The tools that no
+package provides must already be installed: `signoff` (the project's
+sign-off command), OpenROAD, Yosys with `read_slang` built in, and
+OpenROAD-flow-scripts with the ASAP7 platform in `FLOW_HOME` (by default
+`/opt/orfs/flow`). `.ci/run` names each one that is missing and fails before
+any check runs. Debian's Verilator 5.032 builds the testbench but crashes
+in the `test=apb_reset` run (inside a fork of its timing coroutines), so the
+bench has been run with Verilator 5.046 only. `make model` also needs
+Debian's `rumur` package. `build/` is the build folder.
 
 ## Documents
 
