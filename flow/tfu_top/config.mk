@@ -85,6 +85,12 @@ export TOP_SPINE_UM   = 60
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Taps are the slice's LVT master, not the RVT one of this level's primary
+# Vt. The LVS well check of the merged GDS takes as taps only the master
+# that the top places, so RVT taps here left the slices' 2,472 LVT taps
+# each uncounted and their n-wells untapped.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
