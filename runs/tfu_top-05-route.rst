@@ -141,7 +141,7 @@ MBIST modes, SS, TT and FF): 22 checks pass, and these fail or stay open:
                port_skew/*/FF      75.4 ps, 268 over
    ir          drop/VDD            16.5% (limit 1.9%) at clkbuf_region_0_tap (230.4, 145.0) um
                drop/VSS            16.6% at clkbuf_1_0_0_clk (230.7, 145.3) um
-   lvs         wells              2,984 n-wells of the slices' GDS reach no tap (tool row, section 7)
+   lvs         wells              2,984 n-wells of the slices' GDS reach no tap (section 7)
 
 The routing and LVS shorts of run 04 are gone, and ``gatesim`` (MBIST and
 scan on the netlists), ``crossings``, ``constrained``, ``sdc``, ``grid``,
@@ -202,19 +202,43 @@ elsewhere for the load-return wires, and the slices block it. The next
 floorplan joins the channels' M5 straps to the M7 straps above them
 through short M6 pieces inside each channel, or widens those M5 straps.
 
-LVS wells (tool)
-----------------
+LVS wells
+---------
 
-Run again with signoff 1.6: the item still counts the 2,984 n-wells of
-the slices' merged GDS against the top's taps only, although the slices
-are noted as not checked inside. It stays a ``tool:`` row; the slice's own
-run passes wells. The own check that stands in is the well tap item of
-``scripts/check_floorplan.tcl``, run by ``make check-targets``: every
-standard cell of a level within 25 um (the platform's tap distance) of a
-tap in its row or a row beside it. On the placed databases of this build
-it passes at both levels (worst 12.5 um, 26,512 top cells and 36,410
-slice cells), and on ``tests/cases/bad_taps.tcl``, the placed top with
-the 814 taps of the spine taken out, it fails:
+The 2,984 n-wells all lie inside the eight slices. The five that the report
+lists, from (396.711, 362.34) um in ``u_slice_3`` on, lie 0.6 to 10.7 um
+from taps of the slice within 1 um of their height. The two levels place
+different tap masters. The slice's primary Vt is LVT, so the platform gave
+it ``TAPCELL_ASAP7_75t_L`` (2,472 in each slice), while the top placed
+18,270 ``TAPCELL_ASAP7_75t_R``. The GDS merge keeps both names as they are
+(no cell of the merged GDS has a ``$`` suffix), and the item takes as taps
+only the master that the top's database places. The two masters differ only
+in the LVT implant layer (98/0). The earlier ``tool:`` reading of this item
+was wrong.
+
+The fix was checked on a copy of this build. The taps of the final
+database were swapped to ``TAPCELL_ASAP7_75t_L``, its DEF was written and
+merged by the platform's ``def2stream.py`` with the same GDS inputs, and
+``signoff run signoff/tfu_top.toml --only lvs -D variant=scratch -j 2`` was
+run on it. A merge of the original DEF by the same commands gave the
+flow's GDS again, apart from time stamps. The table below compares the two.
+
+.. code-block:: text
+
+   top tap master          TAPCELL_ASAP7_75t_R     TAPCELL_ASAP7_75t_L (copy)
+   wells                   2,984 n-wells, fail     0 n-wells, pass
+   lvs items               6 of 7 pass             7 of 7 pass, 395 s
+
+The top now places the LVT tap (``TAP_CELL_NAME`` in
+``flow/tfu_top/config.mk``). That file is part of the synthesis key, so
+the next top build runs again from synthesis and its stream carries the
+new taps. The row stays in ``signoff/pending`` until such a build passes
+``wells``. The well tap item of ``make check-targets``
+(``scripts/check_floorplan.tcl``) holds every standard cell of a level
+within 25 um of a tap in its row or a row beside it. On the placed
+databases of this build it passes at both levels (worst 12.5 um, 26,512
+top cells and 36,410 slice cells), and on ``tests/cases/bad_taps.tcl``, the
+placed top with the 814 taps of the spine taken out, it fails:
 
 .. code-block:: text
 

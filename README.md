@@ -21,8 +21,8 @@ streamed, and its whole sign-off was run on the build of `make signoff`
 (run 05). It fails on setup and output setup at SS (result and L1 request
 interfaces), hold at FF, slew, port register skew and IR drop in the
 channels; every item stands in `signoff/pending` with its figure and is
-explained in `runs/tfu_top-05-route.rst`. LVS wells stays open as a
-`tool:` row (below). **DIKDIK-TFU is not signed off.** The runs behind
+explained in `runs/tfu_top-05-route.rst`, as is LVS wells (below).
+**DIKDIK-TFU is not signed off.** The runs behind
 every figure below are recorded in `runs/`.
 
 ![routed top](runs/tfu_top_routed.png)
@@ -125,13 +125,14 @@ top's sign-off, flat timing (setup -146.1 ps at SS, hold -45.8 ps at FF,
 failed. `runs/tfu_top-05-route.rst` gives its summary and the causes. `make handoff` copies the GDS, LEF, Liberty, netlist, SPEF and
 SDC of each level into `build/handoff`.
 
-One item of `signoff` can't serve this design and stays open as a
-`tool:` row in `signoff/pending`: LVS `wells` at the top counts the
-2,984 n-wells inside the slices' merged GDS against the top's taps only,
-although it notes the slices as not checked inside. The slice's own
-sign-off passes `wells`, and the own check that stands in is the well
-tap item of `make check-targets` (`scripts/check_floorplan.tcl`): every
-standard cell of each level within 25 um, the platform's tap distance, of
-a tap in its row or a row beside it. It passes on both levels (worst
-12.5 um) and fails on `tests/cases/bad_taps.tcl`, a placed top with 814
-taps taken out.
+LVS `wells` at the top failed on 2,984 n-wells inside the slices. The
+slices carry the LVT tap `TAPCELL_ASAP7_75t_L` and the top placed the RVT
+one, while the item takes as taps only the master that the top places. The
+top now places the LVT tap as well (`flow/tfu_top/config.mk`). The GDS of
+run 05, merged again with its taps swapped, passes all 7 items of `lvs`,
+and the row stays in `signoff/pending` until the next top build. The well
+tap item of `make check-targets` (`scripts/check_floorplan.tcl`) holds
+every standard cell of each level within 25 um, the platform's tap
+distance, of a tap in its row or a row beside it. It passes on both levels
+(worst 12.5 um) and fails on `tests/cases/bad_taps.tcl`, a placed top with
+814 taps taken out.
