@@ -40,6 +40,7 @@
       "rtl/tfu_request_credits.sv",
       "rtl/tfu_result_fifo.sv",
       "rtl/tfu_result_collect.sv",
+      "rtl/tfu_result_port.sv",
       "rtl/tfu_fetch_queue.sv",
       "rtl/tfu_block_address.sv",
       "rtl/tfu_fetch_arbiter.sv",

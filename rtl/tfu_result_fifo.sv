@@ -69,10 +69,10 @@ module tfu_result_fifo
   // Result register
   // --------------------------------------------------------------------------
 
-  // Every lane forms its own copy of the load, and res_ready, which arrives
-  // late from the south edge, only selects between two values formed from
-  // registers. Synthesis keeps this module whole, so it cannot move res_ready
-  // deeper into the cone.
+  // Every lane forms its own copy of the load, and res_ready, which comes
+  // from the port stage at the south edge about 240 um away, only selects
+  // between two values formed from registers. Synthesis keeps this module
+  // whole, so it cannot move res_ready deeper into the cone.
   assign load = res_ready ? all_ready : all_ready & !res_valid;
 
   // The register loads through an enable, not a clock gate. A gate's clock

@@ -62,6 +62,9 @@ module tfu_top
   logic [NUM_SLICES-1:0]             result_valid;
   logic [NUM_SLICES*RESULT_BITS-1:0] result_data;
   logic                              result_credit;
+  logic                              collected_valid;
+  logic                              collected_ready;
+  logic [NUM_SLICES*RESULT_BITS-1:0] collected_data;
 
   // descriptors and control
   logic [NUM_SLICES*28-1:0]              map_base;
@@ -172,9 +175,22 @@ module tfu_top
     .result_valid  (result_valid),
     .result_data   (result_data),
     .result_credit (result_credit),
-    .res_valid     (res_valid_q),
-    .res_ready     (res_ready),
-    .res_data      (res_data)
+    .res_valid     (collected_valid),
+    .res_ready     (collected_ready),
+    .res_data      (collected_data)
+  );
+
+  // Placed in the south edge strip beside the result pins, so that neither
+  // res_ready nor res_data crosses to the spine within a cycle.
+  tfu_result_port u_result_port (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .collected_valid (collected_valid),
+    .collected_ready (collected_ready),
+    .collected_data  (collected_data),
+    .res_valid       (res_valid_q),
+    .res_ready       (res_ready),
+    .res_data        (res_data)
   );
 
   // --------------------------------------------------------------------------
