@@ -79,11 +79,11 @@ The result register fills whether or not ``res_ready`` is 1, so
 ``res_valid`` rises as soon as a result is complete.
 
 The unit takes one request per cycle while every footprint hits the
-decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 10
+decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 11
 cycles after its request is taken (request at edge 0, ``res_valid`` set at
-edge 9, result taken at edge 10 with ``res_ready`` high). In a sustained
+edge 10, result taken at edge 11 with ``res_ready`` high). In a sustained
 stream that has stalled once, each slice's sample buffer keeps one sample,
-and each hit then takes 11 cycles. The bound is 12 cycles.
+and each hit then takes 12 cycles. The bound is 12 cycles.
 
 2.2 Sample
 ----------

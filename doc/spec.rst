@@ -132,8 +132,9 @@ are listed below.
    6       B1
    7       B2
    8       slice output register
-   9       top result register (``res_valid`` set)
-   10      result taken
+   9       top result register (result FIFO bypassed)
+   10      port register (``res_valid`` set)
+   11      result taken
    ======  ==========================================
 
 2.4 Credit loops
@@ -273,8 +274,32 @@ computed from the next credit counts. The result of lane k goes to the lane's
 result FIFO, or straight to the result register when the FIFO is empty. The
 result register takes all eight lanes together, when every lane has a result.
 Each lane's part of the result register sits in its FIFO module, which forms
-its own load, so that ``res_ready`` only selects between two loads formed
-ahead of it.
+its own load, so that the ready of the port stage only selects between two
+loads formed ahead of it.
+
+The result register feeds the port stage ``u_result_port``, which is placed
+in the south edge strip beside the result pins. It is a skid buffer of two
+384-bit registers. The port register drives ``res_valid`` and ``res_data``,
+and ``res_ready`` enables it and selects the next valid bit. The ready towards
+the result register is the empty flag of the skid register, which takes a
+result only while the port register holds one that has not been taken. No
+path from ``res_ready`` or to ``res_data`` therefore reaches the spine within
+a cycle. The stage passes one result per cycle while ``res_ready`` is 1, and
+adds one edge to a hit (section 2.3).
+
+The registers of the port stage are listed below. The two data registers
+load through enables and are not reset.
+
+.. table:: Registers of the result port stage
+
+   ===============  =====  =====  ==================================================
+   register         width  reset  loads
+   ===============  =====  =====  ==================================================
+   res_valid        1      0      every cycle
+   collected_ready  1      1      every cycle (0 while the skid register is full)
+   res_data         384    none   when ``res_valid`` is 0 or ``res_ready`` is 1
+   skid_data        384    none   while ``collected_ready`` is 1
+   ===============  =====  =====  ==================================================
 
 6.2 Block fetch and return
 --------------------------
@@ -393,7 +418,9 @@ register, each SRAM, the MBIST datapath, the descriptors, and each entry of
 the top's result FIFOs and fetch queues. Each lane's result register loads
 through an enable instead, because a gate's clock comes about 200 ps ahead
 of its registers, and the load decision starts at the slices' result valid
-and ends on ``res_ready`` late in the cycle.
+and ends on the port stage's ready late in the cycle. The port stage's
+registers load through enables for the same reason, since ``res_ready``
+arrives 420 ps into the cycle.
 
 10. Verification
 ================
