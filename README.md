@@ -35,7 +35,7 @@ with the run that measured each.
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
-| hit latency | at most 12 cycles | 10 alone, 11 sustained | testbench `test=workload` |
+| hit latency | at most 12 cycles | 11 alone, 12 sustained | testbench `test=misses` (alone), `test=workload` (sustained) |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
 | | | top: setup -114.3 ps, output setup -111.4 ps at SS | sign-off of `tfu_top`, `runs/tfu_top-05-route.rst` |
 | hold at FF | met | slice +1.1 ps; top -53.1 ps | as above |
