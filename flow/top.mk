@@ -54,15 +54,16 @@ TOP_KEY_SYNTH = $(call top_key,$(TOP_DONT_USE) $(TOP_CORES),$(TOP_RTL) \
 TOP_KEY_FLOORPLAN = $(call top_key,$(TOP_KEY_SYNTH),$(addprefix $(TOP_HOOKS)/,geometry.tcl \
   floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl pdn_spine_edge.tcl) \
   $(wildcard $(TOP_SLICE_LEF)))
-TOP_KEY_PLACE = $(call top_key,$(TOP_KEY_FLOORPLAN),$(addprefix $(TOP_HOOKS)/,lrb_place.tcl \
+TOP_KEY_PLACE = $(call top_key,$(TOP_KEY_FLOORPLAN),$(addprefix $(TOP_HOOKS)/,lrb_place.tcl result_port_place.tcl \
   scan_stitch.tcl post_global_place.tcl post_detail_place.tcl))
 TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
-  $(TOP_HOOKS)/port_registers.tcl $(TOP_HOOKS)/slice_crossings.tcl $(wildcard $(TOP_SLICE_INSERTION)))
+  $(TOP_HOOKS)/port_registers.tcl $(TOP_HOOKS)/clock_regions.tcl $(TOP_HOOKS)/parasitics.tcl \
+  $(TOP_HOOKS)/slice_crossings.tcl $(wildcard $(TOP_SLICE_INSERTION)))
 # Ten congestion rounds. Overflow is allowed so that a run with a few
 # overflowing nets still reaches the detailed router, which reports them.
 TOP_GRT_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS) $(TOP_GRT_ARGS),$(TOP_HOOKS)/pre_global_route.tcl \
-  $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/slice_crossings.tcl)
+  $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/slice_crossings.tcl $(TOP_HOOKS)/clock_regions.tcl)
 TOP_KEY_ROUTE = $(call top_key,$(TOP_KEY_GRT) $(TOP_ROUTE_CORES),)
 TOP_KEY_FINAL = $(call top_key,$(TOP_KEY_ROUTE),$(TOP_HOOKS)/pre_final_report.tcl \
   $(wildcard $(TOP_SLICE_GDS)))

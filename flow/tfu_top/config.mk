@@ -112,9 +112,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # hold margin of 30 ps, 12,099 endpoints failed hold after the tree, most of
 # them scan links, and repair stopped at its buffer limit (RSZ-0060), so the
 # margin is left to the SDC's 8 ps of hold uncertainty.
-# The platform estimates clock wires at 51 ohm/um. The trees are routed on
-# M4 to M6, so the estimate is taken from M5 as in the slice.
-export LAYER_PARASITICS_FILE  = $(TOP_ROOT)/flow/tfu_slice/parasitics.tcl
+# The platform estimates clock wires at 51 ohm/um. The clock is routed on
+# M4 and above, and estimated there.
+export LAYER_PARASITICS_FILE  = $(TOP_HOOKS)/parasitics.tcl
 
 export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
 

@@ -31,25 +31,48 @@ report_worst_slack -min -digits 1
 # Repair
 # ============================================================================
 
-# Slew and capacitance first, then hold with test_mode free, as after the
-# clock tree. Setup is not repaired here: the misses left after the tree
-# are on the result interface, where sizing and buffering gain little, and
-# a setup repair on global-route parasitics made no progress in 20 minutes.
+# Slew and capacitance first, then the port register regions, then hold
+# with test_mode free, as after the clock tree. Setup is not repaired here:
+# a setup repair on global-route parasitics made no progress in 20 minutes
+# on run 05.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+# ============================================================================
+# Port register regions
+# ============================================================================
+
+# The regions were balanced at the tree on placement estimates. Here they
+# are measured on the global routes and corrected by their delay buffers
+# before detailed routing.
+source [file join [file dirname [info script]] clock_regions.tcl]
+find_region_pins
+set ::taps [main_taps [[[ord::get_db_block] findBTerm clk] getNet]]
+report_regions "global route"
+correct_regions 3 {global_route -start_incremental} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_regions.rpt
+  estimate_parasitics -global_routing
+}
+report_regions "global route, corrected"
+
+# ============================================================================
+# Hold
+# ============================================================================
+
 global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
 estimate_parasitics -global_routing
+
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -61,20 +61,24 @@ proc register_before {net} {
 }
 
 # ----------------------------------------------------------------------------
-# Free sites in the spine rows
+# Free sites in the spine rows and the south edge strip
 # ----------------------------------------------------------------------------
 
 lassign [spine_span] spine_low spine_high
-set low  [ord::microns_to_dbu $spine_low]
-set high [ord::microns_to_dbu $spine_high]
+set low   [ord::microns_to_dbu $spine_low]
+set high  [ord::microns_to_dbu $spine_high]
+set south [ord::microns_to_dbu $::env(TOP_EDGE_UM)]
 
 # The flow sources hooks inside a procedure, so the state that the procedures
 # below share lives in global variables.
-set ::lrb_rows {}
+set ::lrb_rows   {}
+set ::south_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $low && [$box yMax] <= $high} {
     lappend ::lrb_rows $row
+  } elseif {[$box yMax] <= $south} {
+    lappend ::south_rows $row
   }
 }
 
@@ -84,9 +88,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[$box yMax] <= $low || [$box yMin] >= $high} {
-    continue
-  }
   lappend ::lrb_taken([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 
@@ -162,3 +163,5 @@ for {set bit 0} {$bit < 512} {incr bit} {
   place_near $stage2 $stage2_x [[$output getBBox] yMin]
 }
 utl::info FLW 908 "1024 load-return registers placed in columns at x = [ord::dbu_to_microns $stage1_x] and [ord::dbu_to_microns $stage2_x] um"
+
+source [file join [file dirname [info script]] result_port_place.tcl]

@@ -3,7 +3,10 @@
 # ============================================================================
 
 # Registers of the clock on paths from its input ports and to its output
-# ports, scan ports included, found through the logic between them
+# ports, scan ports included, found through the logic between them. The
+# reset synchronisers count too: in shift mode test_mode passes the resets
+# straight to their reset pins, whose removal check is then a port path
+# (-5.7 ps at FF on run 05 with the synchronisers 66 ps late on the tree).
 proc sequential {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}]
 }
@@ -14,7 +17,7 @@ proc port_registers {clock} {
   set seen  [dict create]
   set nets  {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni {clk pclk rst_n presetn scan_en test_mode} && [$bterm getNet] ne "NULL"} {
+    if {[$bterm getName] ni {clk pclk scan_en test_mode} && [$bterm getNet] ne "NULL"} {
       lappend nets [list [$bterm getNet] [$bterm getIoType]]
     }
   }
