@@ -68,9 +68,12 @@ signoff:
 	SIGNOFF_JOBS=$(JOBS) bash scripts/signoff_all.sh
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level into build/handoff,
-# from layouts already built
+# from the layouts and sign-off runs already made. The top's layout is the
+# ECO variant unless TOP_VARIANT names another.
+TOP_VARIANT ?= eco
+
 handoff:
-	bash scripts/handoff.sh
+	TOP_VARIANT=$(TOP_VARIANT) bash scripts/handoff.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -4,7 +4,8 @@
 
 # Run from the repository as
 #   TOP_VIEW_CORNER=slow|fast|typical TOP_VIEWS=DIR openroad -no_init -exit scripts/top_abstract.tcl
-# with TOP_VIEW_RESULTS and TOP_VIEW_SLICE_VIEWS for other build folders.
+# with TOP_VIEW_RESULTS, TOP_VIEW_SPEF and TOP_VIEW_SLICE_VIEWS for other
+# build folders or parasitics.
 
 set script [file normalize [info script]]
 cd [file dirname [file dirname $script]]
@@ -19,6 +20,7 @@ proc setting {name default} {
 set corner      $::env(TOP_VIEW_CORNER)
 set views       $::env(TOP_VIEWS)
 set results     [setting TOP_VIEW_RESULTS build/flow_top/results/asap7/tfu_top/base]
+set spef        [setting TOP_VIEW_SPEF $results/6_final.spef]
 set slice_views [setting TOP_VIEW_SLICE_VIEWS build/flow_slice/views]
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
@@ -55,7 +57,7 @@ read_liberty $slice_views/tfu_slice_$corner.lib
 # ============================================================================
 
 read_db   $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $spef
 
 # The top's SDC sets its driving cell unconditionally, and the model would
 # count that cell into every input arc (about 25 ps). The command is made a

@@ -72,7 +72,7 @@ levels. Other targets:
 | `make top-final`       | top flow to GDS                                          |
 | `make top-eco`         | slew and hold repair on the routed top, variant `eco` (not yet judged by `make signoff`) |
 | `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
-| `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff` |
+| `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`, with a manifest |
 
 Three scripts of the project's own cover what `signoff` does not judge.
 Each ends with `N passed, N failed` and fails on any missing input.
@@ -122,8 +122,14 @@ on 15 cores): both layouts built, the slice signed off, scan shift through
 every chain of both final netlists and the four-state check passed; the
 top's sign-off, flat timing (setup -146.1 ps at SS, hold -45.8 ps at FF,
 -37.4 ps through the slice pins) and the IR sum (16.8% against 2.4%)
-failed. `runs/tfu_top-05-route.rst` gives its summary and the causes. `make handoff` copies the GDS, LEF, Liberty, netlist, SPEF and
-SDC of each level into `build/handoff`.
+failed. `runs/tfu_top-05-route.rst` gives its summary and the causes.
+
+`make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
+level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
+sha256, commit and origin. It takes the slice's ECO variant and the top's
+variant `TOP_VARIANT` (default `eco`), and stops when a layout is missing
+or is not the one that its level's sign-off run judged. On the slice of
+run 06 and the top of run 05 (`TOP_VARIANT=base`) it took 2 min 3 s.
 
 LVS `wells` at the top failed on 2,984 n-wells inside the slices. The
 slices carry the LVT tap `TAPCELL_ASAP7_75t_L` and the top placed the RVT
