@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all cases check-model model bench check-x scan-shift flat-timing check-targets mutants ci clean
+.PHONY: all cases check-model model bench check-x scan-shift flat-timing check-targets mutants ir-maps ci clean
 
 all: ci
 
@@ -48,6 +48,14 @@ check-targets:
 
 mutants:
 	$(SIGNOFF) run signoff/tfu_top.toml --only mutants -j $(JOBS) --out build/signoff/mutants
+
+# IR drop map of each rail from the sign-off runs' IR folders
+IR_SLICE ?= build/signoff/tfu_slice/ir
+IR_TOP   ?= build/signoff/tfu_top/ir
+
+ir-maps:
+	$(PYTHON) scripts/ir_map.py $(IR_SLICE) signoff/tfu_slice.limits.toml runs/tfu_slice_ir
+	$(PYTHON) scripts/ir_map.py $(IR_TOP) signoff/tfu_top.limits.toml runs/tfu_top_ir
 
 # ----------------------------------------------------------------------------
 # Flow (stages keyed on the content of their inputs)

@@ -73,6 +73,7 @@ levels. Other targets:
 | `make top-eco`         | slew and hold repair on the routed top, variant `eco` (not yet judged by `make signoff`) |
 | `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
 | `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`, with a manifest |
+| `make ir-maps`         | IR drop map of each rail of both levels from their sign-off runs, `runs/LEVEL_ir_NET.png` |
 
 Three scripts of the project's own cover what `signoff` does not judge.
 Each ends with `N passed, N failed` and fails on any missing input.
