@@ -78,7 +78,7 @@ if [ ! -d "$top_results" ]; then
 fi
 
 need "$slice_results"/6_final.{gds,odb,v}
-need "$slice_views"/tfu_slice.lef
+need "$slice_views"/tfu_slice.lef "$slice_views"/tfu_slice_insertion.txt
 for corner in $corners; do
   need "$slice_views/tfu_slice_$corner.lib"
 done
@@ -91,7 +91,7 @@ for level in tfu_slice tfu_top; do
 done
 
 # The slice's views must come from its final layout, not an earlier one.
-for view in "$slice_views"/tfu_slice.lef "$slice_views"/tfu_slice_*.lib; do
+for view in "$slice_views"/tfu_slice.lef "$slice_views"/tfu_slice_*.lib "$slice_views"/tfu_slice_insertion.txt; do
   if [ -e "$view" ] && [ "$view" -ot "$slice_results/6_final.odb" ]; then
     problem "$view is older than $slice_results/6_final.odb"
   fi
@@ -137,6 +137,8 @@ if [ ! -s "$out/tfu_top/tfu_top.lef" ]; then
   rm -rf "$out"
   exit 1
 fi
+cat "$out"/tfu_top/tfu_top_insertion_{slow,typical,fast}.txt > "$out/tfu_top/tfu_top_insertion.txt"
+rm "$out"/tfu_top/tfu_top_insertion_*.txt
 
 # ============================================================================
 # GDS
@@ -161,6 +163,7 @@ cp "$slice_results/6_final.gds" "$out/tfu_slice/tfu_slice.gds"
 
 cp "$slice_results/6_final.v"   "$out/tfu_slice/tfu_slice.v"
 cp "$slice_views/tfu_slice.lef" "$out/tfu_slice/tfu_slice.lef"
+cp "$slice_views/tfu_slice_insertion.txt" "$out/tfu_slice/tfu_slice_insertion.txt"
 for corner in $corners; do
   cp "$slice_views/tfu_slice_$corner.lib" "$out/tfu_slice/tfu_slice_$corner.lib"
 done
@@ -208,7 +211,7 @@ origin() {
   case $1 in
     tfu_slice/tfu_slice.gds | tfu_slice/tfu_slice.v)
       echo "make slice-eco,$slice_odb" ;;
-    tfu_slice/tfu_slice.lef | tfu_slice/tfu_slice_*.lib)
+    tfu_slice/tfu_slice.lef | tfu_slice/tfu_slice_*.lib | tfu_slice/tfu_slice_insertion.txt)
       echo "make slice-abstract (flow/tfu_slice/abstract.tcl),$slice_odb" ;;
     tfu_slice/*.spef)
       echo "signoff run signoff/tfu_slice.toml ($slice_verdict),$slice_odb" ;;
@@ -216,7 +219,7 @@ origin() {
       echo "$top_target,$top_odb" ;;
     tfu_top/tfu_top.gds)
       echo "make handoff (scripts/top_gds.py),$top_odb" ;;
-    tfu_top/tfu_top.lef | tfu_top/tfu_top_*.lib)
+    tfu_top/tfu_top.lef | tfu_top/tfu_top_*.lib | tfu_top/tfu_top_insertion.txt)
       echo "make handoff (scripts/top_abstract.tcl),$top_odb" ;;
     tfu_top/*.spef)
       echo "signoff run signoff/tfu_top.toml ($top_verdict),$top_odb" ;;
@@ -248,6 +251,9 @@ The Liberty and SPEF files are named by corner: slow is SS (0.63 V, 100 C),
 typical TT (0.70 V, 25 C) and fast FF (0.77 V, 0 C). The kit has one
 extraction rule set, so the three SPEF files of a level are the same
 parasitics. The Liberty views hold no derate and no driving cell.
+LEVEL_insertion.txt gives the mean clock arrival at the level's registers
+from its clock pins, measured in the same way, by which a parent clocks
+those pins early.
 A mode's SDC sources its level's base SDC from constraints/, so it is read
 from the level's folder. The base SDC sources /opt/signoff/sdc.tcl for the
 mean clock arrival that the port budgets count from.

@@ -69,6 +69,20 @@ unset_timing_derate
 
 write_timing_model -library_name tfu_top_$corner $views/tfu_top_$corner.lib
 
+# ============================================================================
+# Clock insertion
+# ============================================================================
+
+# The port budgets count from the mean arrival at the registers, so a parent
+# clocks each clock pin early by this much, measured as the slice's is.
+set record [open $views/tfu_top_insertion_$corner.txt w]
+foreach clock {core_clk apb_clk} {
+  set insertion [mean_clock_arrival $clock]
+  puts $record [format "%s %s %.1f ps" $clock $corner $insertion]
+  puts [format "Top clock insertion of %s at %s: %.1f ps" $clock $corner $insertion]
+}
+close $record
+
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/tfu_top.lef
 }
