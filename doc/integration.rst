@@ -6,51 +6,465 @@
 DIKDIK-TFU integration notes
 ===============================
 
-1. Hand-off views
+DIKDIK-TFU is delivered as one hard block, ``tfu_top``, which contains eight
+placements of the hardened slice ``tfu_slice`` and the spine logic between
+them. The chip sees the ports of ``tfu_top`` only. Their behaviour is given in
+*DIKDIK-TFU interface*, and the figures below give what the chip needs to
+place, clock, supply and test the block.
+
+The figures come from the build of ``make signoff`` named top run 05 (the
+top's base layout, before the repair after routing), from slice run 06 (the
+slice's ECO variant, which that build made again with the same figures), and
+from ``make handoff`` on those two databases. Each table names its run. The
+block is not signed off, and section 9 lists what is still open.
+
+1. Block
+========
+
+The main figures of the block are listed below.
+
+.. table:: Block figures
+
+   =========================  ==========================================  ================
+   item                       value                                       run
+   =========================  ==========================================  ================
+   outline of tfu_top         457.8 x 487.1 um                            top run 05
+   outline of tfu_slice       102.2 x 203.6 um, placed R0 in the north    slice run 06
+                              row and MX in the south row
+   routed signal layers       M2 to M7 (slices M2 to M6)                  top run 05
+   power-only layers          M8 and M9, carrying VDD and VSS             top run 05
+   placed cells               33,308 in the top and 41,620 in each slice  top run 05,
+                                                                          slice run 06
+   logic cells                19,502 in the top and 32,932 in each        top run 05,
+                              slice, 282,958 in all, and 32 SRAMs         slice run 06
+   power, peak workload, TT   223.0 mW, of which 198.8 mW in the slices   top run 05
+   =========================  ==========================================  ================
+
+The pins are placed by interface, as below. Pins on the north and south
+edges are on M5, and the load-return bus alternates between M4 (even bits)
+and M6 (odd bits), bit 0 lowest.
+
+.. table:: Pin edges
+
+   ==========  ==============================================================
+   edge        pins
+   ==========  ==============================================================
+   south       ``req_*``, ``res_*``, ``clk``, ``rst_n``
+   north       ``l1_*``, ``apb_*``, ``pclk``, ``presetn``, ``scan_*``,
+               ``test_mode``
+   west        ``lrb_in``, across the spine
+   east        ``lrb_out``, across the spine
+   ==========  ==============================================================
+
+2. Hand-off views
 =================
 
-DIKDIK-TFU is delivered as the hardened top ``tfu_top``, which contains eight
-copies of the hardened slice ``tfu_slice``. The views below are built by
-``make handoff`` into ``build/handoff/``.
+2.1 Files
+---------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level. The table below gives the use of each file and what it leaves
+out. The Liberty and SPEF files are named by corner: ``slow`` is SS (0.63 V,
+100 C), ``typical`` is TT (0.70 V, 25 C) and ``fast`` is FF (0.77 V, 0 C).
 
 .. table:: Hand-off views
 
-   ==========================  ==================================================
-   view                        contents
-   ==========================  ==================================================
-   tfu_top.gds                 full layout, slices and SRAMs included
-   tfu_top.lef                 abstract of the top, pins and obstructions
-   tfu_top_<corner>.lib        timing model, one per corner (SS, FF)
-   tfu_top.v                   final netlist, with ``tfu_slice`` as a macro
-   tfu_slice.v                 final netlist of the slice
-   tfu_top.spef                parasitics of the top
-   tfu_slice.spef              parasitics of the slice
-   tfu_top_<mode>.sdc          constraints of each mode (func, shift, mbist)
-   ==========================  ==================================================
+   ================================  ======================================  ==========================================
+   file                              use                                     leaves out
+   ================================  ======================================  ==========================================
+   tfu_top/tfu_top_full.gds          the whole block, for chip assembly,     the SRAM layout, since the kit has none
+                                     DRC and LVS                             (``fakeram7_64x256`` is an empty cell)
+   tfu_top/tfu_top.gds               the top alone, with ``tfu_slice`` an    the slices, which are merged from
+                                     empty cell placed eight times           ``tfu_slice.gds``
+   tfu_slice/tfu_slice.gds           the slice                               the SRAM layout, as above
+   tfu_top/tfu_top.lef               placement and routing of the chip       the inside, since M1 to M9 are obstructed
+                                                                             over the whole outline (the supply pins
+                                                                             are the grid's wires up to the M9 straps)
+   tfu_slice/tfu_slice.lef           the slice in the top                    the inside, with M1 to M6 obstructed
+                                                                             (the supply pins are its M6 straps)
+   tfu_top/tfu_top_CORNER.lib        chip timing, one corner a session       power, derates, the driving cell, noise
+                                                                             and the case analysis of a mode
+   tfu_slice/tfu_slice_CORNER.lib    the slice's timing in the top           as above
+   tfu_top/tfu_top.v                 gate netlist with scan, for gate        taps and fill, and the slice, which is
+                                     simulation and netlist timing           instantiated as ``tfu_slice``
+   tfu_slice/tfu_slice.v             the slice's gate netlist with scan      taps and fill, and the SRAM model
+                                                                             (``tb/fakeram7_64x256.sv``)
+   tfu_top/tfu_top_CORNER.spef       parasitics of the top's nets            the slices' nets (``tfu_slice_*.spef``)
+   tfu_slice/tfu_slice_CORNER.spef   parasitics of the slice's nets          the inside of the SRAMs
+   ``LEVEL/constraints/*.sdc``       the level's timing in each mode, on     use with the Liberty view, since the
+                                     its netlist and SPEF                    files name inner pins and registers
+   LEVEL/LEVEL_insertion.txt         the clock insertion of section 3.2      the spread, which the Liberty view holds
+   MANIFEST.csv                      size, sha256, commit and origin of
+                                     every file
+   ================================  ======================================  ==========================================
 
-2. Placement and supplies
-=========================
+The kit has one extraction rule set, so the three SPEF files of a level hold
+the same parasitics. Every Liberty view is written in a session of its own
+corner, from the level's base SDC without its driving cell and without
+derates, so a chip applies its own. The top's base SDC times the functional
+clocks with ``test_mode`` and ``scan_en`` free, so the view holds arcs for
+every port. Each mode's SDC sources the level's base SDC from
+``constraints/``, and the base SDC sources ``/opt/signoff/sdc.tcl``, the
+sign-off command's helper, for the mean clock arrival of section 3.2.
+Without that command, the same budgets follow from external delays against
+the clock with the level's insertion of section 3.2 added.
 
-The top is a near-square block. The shader core's request and result pins are
-on the south edge, the texture L1, APB and test pins on the north edge, and
-the load-return bus enters on the west edge and leaves on the east edge.
-Signals use M1 to M7. M8 and M9 carry only the supplies VDD and VSS, which
-must be fed by bumps at a 50 um pitch over the outline, VDD and VSS
-alternating.
+2.2 Building the views
+----------------------
 
-3. Clocks and resets
-====================
+``make handoff`` reads the final databases of ``make signoff``: the slice's
+ECO variant and the top's variant named by ``TOP_VARIANT`` (``eco`` by
+default). It writes the top's Liberty views, LEF and clock insertion in one
+OpenROAD session a corner, strips the slices from the top's GDS in KLayout,
+and copies the rest. It stops without writing anything when any of these
+holds:
 
-``clk`` (943 ps) and ``pclk`` (5 ns) are asynchronous to each other. The
-block has no timing path between them other than its own synchronisers,
-whose bounds are given in the constraints. ``rst_n`` and ``presetn`` may be
-asserted at any time and must each stay low for at least 20 ns. The texture
-L1 must keep the credit rules of the interface document (section 3.2) after a
-core reset: no credit in the first four ``clk`` edges after ``rst_n`` rises,
-and none until every return of earlier requests has been delivered.
+- the top variant has no layout, in which case it never falls back to
+  another variant
+- a database, view, SDC or tool is missing
+- a slice view is older than the slice's final database
+- a database or slice view is not the file that its level's sign-off run
+  recorded as input, so the SPEF would not belong to it
 
-4. Load-return bus
+On the slice of run 06 and the top of run 05 (``make handoff
+TOP_VARIANT=base``) it wrote 29 files in 2 min 3 s on two threads.
+``MANIFEST.csv`` gives for each file its size, sha256, the commit and whether
+the tree was dirty, the make target or sign-off run that made it with its
+verdict, and the final database that it comes from with the first 16 digits
+of that database's sha256.
+
+3. Clocks
+=========
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other, and three timing modes,
+listed below.
+
+.. table:: Clocks
+
+   ==========  =====  ==================  ==============  =====================
+   clock       pin    func and mbist      shift           uncertainty
+   ==========  =====  ==================  ==============  =====================
+   core_clk    clk    943 ps              10 ns           28 ps setup, 8 ps hold
+   apb_clk     pclk   5.0 ns              10 ns           28 ps setup, 8 ps hold
+   ==========  =====  ==================  ==============  =====================
+
+.. table:: Modes
+
+   ======  ===========  =========  ======================================
+   mode    test_mode    scan_en    use
+   ======  ===========  =========  ======================================
+   func    0            0          normal operation
+   mbist   0            0          MBIST run started over APB (section 7.2)
+   shift   1            free       scan shift and capture (section 7.1)
+   ======  ===========  =========  ======================================
+
+3.2 Insertion delay
+-------------------
+
+The port budgets of section 4 count from the mean clock arrival at the
+level's registers. A parent therefore clocks each clock pin of the block
+early by that mean, as if the pin were a sink with that much insertion
+delay, so that the block's registers and the parent's registers on the other
+side of a port are clocked at the same time on average. The top does the
+same for its slices, whose ``clk`` pins it feeds earlier than the spine
+registers by the slice's mean.
+
+The mean arrival from each clock pin is listed below at each corner, without
+derates or driving cell, beside the earliest and latest register (rise)
+that the Liberty view gives as its clock tree path.
+
+.. table:: Clock insertion (mean, and earliest to latest register)
+
+   =========  ========  =======================  =======================  =======================  ===================
+   level      clock     SS (ps)                  TT (ps)                  FF (ps)                  run
+   =========  ========  =======================  =======================  =======================  ===================
+   tfu_top    core_clk  533.6 (383.7 to 646.0)   414.6 (310.4 to 519.2)   348.3 (269.3 to 449.1)   top run 05,
+                                                                                                   make handoff
+   tfu_top    apb_clk   170.4 (162.7 to 180.4)   132.3 (126.3 to 139.7)   110.5 (105.1 to 116.7)   top run 05,
+                                                                                                   make handoff
+   tfu_slice  core_clk  242.1 (186.7 to 335.2)   186.5 (143.3 to 262.5)   155.4 (119.0 to 221.6)   slice run 06,
+                                                                                                   make
+                                                                                                   slice-abstract
+   =========  ========  =======================  =======================  =======================  ===================
+
+The sign-off of top run 05 reads the mean arrival of ``core_clk`` with the
+full SDC at 551.5 ps at SS, 426.5 ps at TT and 356.9 ps at FF, and the port
+registers spread 144.5 ps around it at SS (section 9). The ``tfu_top`` figures
+will change with the next top build, and the ``LEVEL_insertion.txt`` of each
+hand-off carries those of its own databases.
+
+4. Port budgets
+===============
+
+Each port group has an external delay, the share of the clock period that
+the outside of the block may use, counted from the clock edge at the mean
+arrival of section 3.2. The same delay applies to the group's inputs and
+outputs. The block's SDC assumes that a ``BUFx2_ASAP7_75t_R`` drives every
+input and that every output drives 4 fF. The minimum external delay is 0 ps
+for every timed port, so the outside must not change an input before the
+clock edge at that mean arrival.
+
+.. table:: External delay by mode (maximum; the minimum is 0 ps)
+
+   =================  ====================================  =========  ==============  ==========
+   group              ports                                 clock      func, mbist     shift
+   =================  ====================================  =========  ==============  ==========
+   shader request     ``req_valid``, ``req_data``,          core_clk   380 ps          3.0 ns
+                      ``req_ready``
+   shader result      ``res_valid``, ``res_data``,          core_clk   420 ps          3.0 ns
+                      ``res_ready``
+   texture L1         ``l1_*``                              core_clk   470 ps          3.0 ns
+   load-return bus    ``lrb_in``, ``lrb_out``               core_clk   500 ps          3.0 ns
+   APB                ``apb_*``                             apb_clk    2.5 ns          3.0 ns
+   core scan chains   ``scan_in[35:0]``,                    core_clk   see below       3.0 ns
+                      ``scan_out[35:0]``
+   APB scan chain     ``scan_in[36]``, ``scan_out[36]``     apb_clk    see below       3.0 ns
+   test controls      ``scan_en``, ``test_mode``            core_clk   held at 0       3.0 ns
+   resets             ``rst_n``, ``presetn``                core_clk   see below       3.0 ns
+   =================  ====================================  =========  ==============  ==========
+
+In ``func`` and ``mbist`` the scan ports carry no function, since
+``scan_en`` is held at 0. Their paths are bounded by one core period (943 ps)
+and have no hold check. Both resets assert asynchronously and are released
+through two-flop synchronisers in those modes, so their paths too are only
+bounded by 943 ps, without a hold check. In ``shift`` the synchronisers are
+bypassed and the tester drives both resets, ``scan_en`` and ``test_mode`` with
+the core clock.
+
+Inside the top, every slice port meets a top register across the spine. The
+slice's own SDC gives each of its ports 350 ps (3.35 ns in ``shift``) from the
+slice's mean arrival, which covers the longest run of about 190 um from the
+return register at the spine centre to the far pin of an end slice.
+
+5. Supplies and bumps
+=====================
+
+5.1 Bumps
+---------
+
+VDD and VSS enter only at bumps on a 50 um pitch over the outline, in a
+checkerboard, as below. The sign-off's IR analysis feeds each bump along the
+M9 strap of its own net under its pad, every 2 um (``make top-bumps`` writes
+the feed points from the floorplan).
+
+.. table:: Bump plan of top run 05
+
+   ===============================  ==============================================
+   item                             value
+   ===============================  ==============================================
+   array                            9 x 9 bumps, 81 in all: 41 VDD and 40 VSS
+   bump centres                     x = 28.9 + 50 i um, y = 43.5 + 50 j um,
+                                    i and j from 0 to 8
+   net of a bump                    VDD where i + j is even (the south-west
+                                    bump is VDD), VSS where it is odd
+   pad                              16 um square on M9
+   feed points in the IR analysis   8 a bump, 328 VDD and 320 VSS
+   nominal supply                   0.70 V at TT, 0.63 V at SS
+   ===============================  ==============================================
+
+5.2 Grid
+--------
+
+The top's grid is listed below by layer. The slices' own grids end in their
+M6 straps, which the top's M7 straps join.
+
+.. table:: Grid of tfu_top
+
+   ======  ==============================  ==============================================
+   layer   straps                          purpose
+   ======  ==============================  ==============================================
+   M1, M2  0.018 um rails every 0.54 um    standard cell rows
+   M5      0.12 um pairs every 5.4 um      rows to the upper grid, at least one pair in
+                                           every 10 um channel
+   M6      one 0.544 um pair in each of    kept to narrow bands, so the 512 load-return
+           four bands                      wires keep the rest of M6 along the spine
+   M7      0.544 um every 10.8 um          over the whole block, joining the slices' M6
+   M8      1.6 um every 10.8 um            upper grid
+   M9      2.0 um, a VDD and a VSS strap   under each bump column, 6 um apart, so each
+           every 50 um                     bump lands on a strap of its own net
+   ======  ==============================  ==============================================
+
+5.3 Static IR drop
+------------------
+
+The specification's limit is 3% of the supply on each rail at 1.25 times
+the peak workload's power, each SRAM counted at 2.0 mW. At the workload's own
+power this is 2.4%, shared between the levels, since their drops add: 1.9% for
+the top and 0.5% for the slice. The measured drops are listed below.
+
+.. table:: Static IR drop at the peak workload's power
+
+   =========  ====  ================  =========  ===============================  ============
+   level      rail  drop              limit      worst place                      run
+   =========  ====  ================  =========  ===============================  ============
+   tfu_slice  VDD   1.9 mV, 0.265%    0.5%       ``clkbuf_2_3__f_clk_regs``       slice run 06
+                                                 (50.9, 41.9 um)
+   tfu_slice  VSS   1.8 mV, 0.264%    0.5%       ``clkbuf_2_2__f_clk_regs``       slice run 06
+                                                 (47.7, 66.4 um)
+   tfu_top    VDD   115.7 mV, 16.5%   1.9%       ``clkbuf_region_0_tap``          top run 05
+                                                 (230.4, 145.0 um)
+   tfu_top    VSS   116.4 mV, 16.6%   1.9%       ``clkbuf_1_0_0_clk``             top run 05
+                                                 (230.7, 145.3 um)
+   =========  ====  ================  =========  ===============================  ============
+
+The top misses its share in the channels between the slice columns and in
+the edge strips, which reach the upper grid only through M5. ``make
+ir-maps`` draws a map of each rail from the sign-off's per-pin voltages and
+prints the figures above.
+
+6. Resets
+=========
+
+6.1 Reset order and length
+--------------------------
+
+Both resets assert asynchronously and release through a two-flop synchroniser
+in their own domain. They may be asserted in any order and at any time,
+alone or together, and each must stay low for its minimum length with both
+clocks running, as listed below from *DIKDIK-TFU interface*, section 6. The
+specification derives the length from the synchronisers and the reset
+register to the slices in its section 7.2.
+
+.. table:: Resets
+
+   ========  ==========  ==============================================  ==============================================
+   reset     minimum     clears                                          while it is low
+   ========  ==========  ==============================================  ==============================================
+   rst_n     20 ns       every core register (requests, results, cached  ``req_ready``, ``res_valid`` and
+                         blocks, credits, descriptors, MBIST status,     ``l1_req_valid`` are 0, ``l1_credit`` and
+                         DROPPED) and the register crossing              returns are ignored, and an APB access to a
+                                                                         core register ends with ``apb_pslverr``
+   presetn   20 ns       the APB interface, its pending access and the   an access waits with ``apb_pready`` at 0, and
+                         register crossing                               a descriptor write not yet applied is
+                                                                         cancelled
+   ========  ==========  ==============================================  ==============================================
+
+The load-return bus has no reset and keeps its two-cycle latency through both
+resets. In ``shift`` the synchronisers are bypassed, so the reset pins act on
+their domains directly, and the tester holds both released while it shifts
+and captures.
+
+6.2 L1 credits after a core reset
+---------------------------------
+
+The block holds no credit after a core reset. The texture L1 must keep these
+rules, which *DIKDIK-TFU interface*, sections 3.2 and 3.3, give in full:
+
+- Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is sampled
+  high. The L1 must not set ``l1_credit`` at edges 1 to 4, and the block
+  counts every credit from edge 5 on.
+- The L1 grants its first credit only after it has delivered every return of
+  the requests that it took before the reset.
+- Until the block has counted that first credit, it drops every return,
+  including one at the same edge, and counts it in DROPPED. Returns at edges
+  1 to 4 may be ignored without being counted.
+- The block holds at most 16 credits. The L1 must never return more credits
+  than the requests that it has taken plus 16.
+
+7. Test access
+==============
+
+7.1 Scan
+--------
+
+Every flop is a mux-D scan flop. The 37 chains of the block are listed below
+with their lengths in the layouts of top run 05 and slice run 06. Chains do
+not mix clock domains, and a chain's output is the inverse of its last
+register where that register feeds it from an inverting output. The clock
+gates pass the clock while ``scan_en`` is 1.
+
+.. table:: Scan chains
+
+   ====================  =================================  ==========  ===========
+   scan_in, scan_out     registers                          clock       length
+   ====================  =================================  ==========  ===========
+   4k to 4k+3            chains 0 to 3 of slice k (k = 0    core_clk    835 to 836
+                         to 7)
+   32 to 35              core-domain registers of the top   core_clk    1,646 to
+                                                                        1,648
+   36                    APB-domain registers of the top    apb_clk     79
+   ====================  =================================  ==========  ===========
+
+Shift runs in mode ``shift`` with ``test_mode`` at 1 and both clocks at
+10 ns. The longest chain takes 1,648 shift cycles, 16.5 us. The flow writes
+each level's chain order to ``scan_chains.txt`` beside its results, and
+``make scan-shift`` shifted every chain of both final netlists in top run 05
+(78 passed).
+
+7.2 MBIST
+---------
+
+A March C- controller in the top tests all 32 SRAMs in parallel over APB, in
+1,280 operations a run. A run is used as listed below.
+
+.. table:: MBIST run over APB
+
+   ======  ==============================================================
+   step    access
+   ======  ==============================================================
+   1       write 1 to CTRL bit 0 (0x004), an access that completes once
+           the block has quiesced and the run has started
+   2       read STATUS (0x008) until MBIST_DONE (bit 0) is 1, while
+           MBIST_BUSY (bit 1) stays 1 as long as the run goes on
+   3       read MBIST_FAILED (STATUS bit 2) and FAIL (0x00C), whose bit
+           4k+j is SRAM j of slice k
+   ======  ==============================================================
+
+``req_ready`` stays 0 from the quiesce until the run ends. A start while a
+run is busy completes without effect. The testbench shows a pass and a
+planted fault on the final netlists of both levels, in the sign-off gate
+simulation of the build of top run 05.
+
+8. Load-return bus
 ==================
 
-``lrb_out`` is ``lrb_in`` delayed by exactly two ``clk`` cycles, in every mode
-and through both resets. The bus spends 500 ps outside the block at each end.
+``lrb_out`` equals ``lrb_in`` as sampled two rising edges of ``clk`` earlier,
+in every mode and through both resets. Its two stages are placed in the
+spine, the first about 100 um from the west edge and the second about 100 um
+from the east edge, and the bus keeps 500 ps outside the block at each end
+(section 4).
+
+9. Known limits
+===============
+
+The block is not signed off. Each item below is open at sign-off or left
+out of it, with its figure and the run that measured it.
+
+.. table:: Open items
+
+   ========================================  ==========================================  ==================
+   item                                      figure                                      run
+   ========================================  ==========================================  ==================
+   setup at SS (``func``)                    -114.3 ps, ``line_base`` to                 top run 05
+                                             ``l1_req_addr``, 401 endpoints
+   output setup at SS                        -111.4 ps on ``res_data``, 105 endpoints    top run 05
+   hold at FF                                -53.1 ps, ``req_data`` to the request       top run 05
+                                             registers, and -32.4 ps after the repair
+                                             after routing (variant ``eco``)
+   removal at FF (``shift``)                 -5.7 ps, ``presetn`` to the crossing reset  top run 05
+   slew at SS                                173 pins over 320 ps, worst 517.7 ps, and   top run 05
+                                             21 pins after the repair
+   port register skew                        144.5 ps at SS against 47.2 ps              top run 05
+   static IR drop                            16.5% (VDD) and 16.6% (VSS) against 1.9%    top run 05
+   IR drop of both levels added              16.80% (VDD) and 16.90% (VSS) against 2.4%  top run 05,
+                                                                                         slice run 06
+   flat timing of both levels                setup -146.1 ps at SS, hold -45.8 ps at     top run 05
+                                             FF, and -37.4 ps through the slice pins
+                                             against a margin of +30 ps
+   LVS wells                                 the sign-off counts the slices' wells       top run 05
+                                             against the top's taps alone, and the
+                                             well tap check of both levels passes
+   SRAM views                                ``fakeram7_64x256`` has a typical timing    all runs
+                                             view only, carried with a 10% derate, and
+                                             no layout, so figures that include it are
+                                             estimates
+   repair after routing                      the ``eco`` variant is not yet judged by    top run 05
+                                             ``make signoff``
+   ========================================  ==========================================  ==================
+
+The slice is signed off on its own, with setup +1.7 ps at SS and hold
++1.1 ps at FF in every mode (slice run 06). The timing, IR and skew figures
+of ``tfu_top`` will change with the next top build.
