@@ -106,6 +106,8 @@ need "$slice_signoff/report.json" "$top_signoff/report.json"
 signed_off "$slice_signoff" "$slice_results"/6_final.{odb,gds}
 signed_off "$top_signoff" "$top_results"/6_final.{odb,gds} "$slice_results/6_final.gds" \
   "$slice_views"/tfu_slice.lef "$slice_views"/tfu_slice_{slow,typical,fast}.lib
+slice_verdict=$(verdict "$slice_signoff" 2> /dev/null) || problem "no verdict in $slice_signoff/report.json"
+top_verdict=$(verdict "$top_signoff" 2> /dev/null) || problem "no verdict in $top_signoff/report.json"
 
 if [ "$missing" -gt 0 ]; then
   echo "handoff: $missing inputs missing, stale or not signed off, nothing written"
@@ -195,8 +197,6 @@ case $top_variant in
   eco)  top_target="make top-eco" ;;
   *)    top_target="flow variant $top_variant" ;;
 esac
-slice_verdict=$(verdict "$slice_signoff")
-top_verdict=$(verdict "$top_signoff")
 
 # The database column names each file's layout by path and the first 16
 # digits of its sha256.
@@ -225,17 +225,12 @@ origin() {
       echo "signoff run signoff/tfu_top.toml ($top_verdict),$top_odb" ;;
     */constraints/*)
       echo "checkout,-" ;;
+    README.txt)
+      echo "make handoff (scripts/handoff.sh),-" ;;
+    *)
+      return 1 ;;
   esac
 }
-
-manifest=$out/MANIFEST.csv
-echo "file,bytes,sha256,commit,dirty,made_by,database" > "$manifest"
-(cd "$out" && find . -type f ! -name MANIFEST.csv ! -name README.txt | sed 's|^\./||' | sort) |
-while read -r file; do
-  bytes=$(stat -c %s "$out/$file")
-  hash=$(sha256sum "$out/$file" | cut -c1-64)
-  echo "$file,$bytes,$hash,$commit,$dirty,$(origin "$file")"
-done >> "$manifest"
 
 cat > "$out/README.txt" << EOF
 DIKDIK-TFU hand-off views
@@ -259,5 +254,18 @@ from the level's folder. The base SDC sources /opt/signoff/sdc.tcl for the
 mean clock arrival that the port budgets count from.
 EOF
 
-cat "$manifest" | cut -d, -f1,2,6 | column -t -s,
+manifest=$out/MANIFEST.csv
+echo "file,bytes,sha256,commit,dirty,made_by,database" > "$manifest"
+for file in $(cd "$out" && find . -type f ! -name MANIFEST.csv | sed 's|^\./||' | sort); do
+  if ! made=$(origin "$file"); then
+    echo "handoff: no origin known for $file"
+    rm -rf "$out"
+    exit 1
+  fi
+  bytes=$(stat -c %s "$out/$file")
+  hash=$(sha256sum "$out/$file" | cut -c1-64)
+  echo "$file,$bytes,$hash,$commit,$dirty,$made" >> "$manifest"
+done
+
+cut -d, -f1,2,6 "$manifest" | column -t -s,
 echo "handoff: $(($(wc -l < "$manifest") - 1)) files in $out in $((SECONDS - start)) s"
