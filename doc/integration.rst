@@ -127,7 +127,7 @@ holds:
   recorded as input, so the SPEF would not belong to it
 
 On the slice of run 06 and the top of run 05 (``make handoff
-TOP_VARIANT=base``) it wrote 29 files in 2 min 3 s on two threads.
+TOP_VARIANT=base``) it wrote 30 files in 1 min 48 s on two threads.
 ``MANIFEST.csv`` gives for each file its size, sha256, the commit and whether
 the tree was dirty, the make target or sign-off run that made it with its
 verdict, and the final database that it comes from with the first 16 digits

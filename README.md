@@ -130,7 +130,8 @@ level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
 sha256, commit and origin. It takes the slice's ECO variant and the top's
 variant `TOP_VARIANT` (default `eco`), and stops when a layout is missing
 or is not the one that its level's sign-off run judged. On the slice of
-run 06 and the top of run 05 (`TOP_VARIANT=base`) it took 2 min 3 s.
+run 06 and the top of run 05 (`TOP_VARIANT=base`) it wrote 30 files in
+1 min 48 s.
 
 LVS `wells` at the top failed on 2,984 n-wells inside the slices. The
 slices carry the LVT tap `TAPCELL_ASAP7_75t_L` and the top placed the RVT
