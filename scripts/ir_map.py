@@ -67,11 +67,10 @@ def read_log(path):
         fail(f"missing {path}")
     text = open(path).read()
     figures = {}
-    for key, pattern in (("supply", r"Supply voltage\s*:\s*(\S+) V"),
-                         ("worst", r"Worstcase IR drop\s*:\s*(\S+) V")):
-        match = re.search(pattern, text)
+    for key, label in (("supply", "Supply voltage"), ("worst", "Worstcase IR drop")):
+        match = re.search(label + r"\s*:\s*(\S+) V", text)
         if not match:
-            fail(f"{path} has no '{pattern.split(chr(92))[0]}' line")
+            fail(f"{path} has no '{label}' line")
         try:
             figures[key] = float(match.group(1))
         except ValueError:
