@@ -24,6 +24,7 @@ LEVELS = {
     },
     "tfu_top": {
         "results": "build/flow_top/results/asap7/tfu_top/base",
+        "final": "build/flow_top/results/asap7/tfu_top/eco",
         "config": "flow/tfu_top/config.mk",
         "floorplan": "top",
         "sdc": "constraints/tfu_top_func.sdc",
@@ -175,7 +176,7 @@ def measure(level, settings):
     # A later stage older than the placed database is left from an earlier run.
     placed = results / "3_place.odb"
     floor = placed.stat().st_mtime if placed.exists() else 0
-    # The slice's last stage is its ECO variant.
+    # The last stage of each level is its ECO variant.
     folders = {name: results for name in STAGES}
     folders["6_final.odb"] = ROOT / settings.get("final", settings["results"])
     stage = next((name for name in STAGES
