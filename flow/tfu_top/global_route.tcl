@@ -32,12 +32,14 @@ report_worst_slack -min -digits 1
 # ============================================================================
 
 # Slew and capacitance first, then the port register regions, then hold
-# with test_mode free, as after the clock tree. Setup is not repaired here:
+# with test_mode free, as after the clock tree. The resizer keeps the
+# global routes of the nets that it changes, so the incremental route after
+# it only follows the legalisation. Setup is not repaired here:
 # a setup repair on global-route parasitics made no progress in 20 minutes
 # on run 05.
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -66,8 +68,8 @@ report_regions "global route, corrected"
 # Hold
 # ============================================================================
 
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

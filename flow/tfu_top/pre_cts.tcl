@@ -88,7 +88,29 @@ set clock_net    [[$block findBTerm clk] getNet]
 set region_pitch 60.0
 set regions      [dict create]
 set gated        0
+
+# Every register in the north and south edge strips joins the regions as
+# well. The tree builder reached the strips from the spine at up to 150 ps
+# after the mean, which put the result port's skid registers 70 ps late
+# against the port registers beside them.
+set strip       [expr {$::env(TOP_EDGE_UM) * $dbu}]
+set die_height  [[$block getDieArea] yMax]
+set members     [dict create]
 foreach pin [port_registers core_clk] {
+  dict set members [get_full_name $pin] $pin
+}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < $strip || $y > $die_height - $strip} {
+    dict set members [get_full_name $pin] $pin
+  }
+}
+
+foreach pin [dict values $members] {
   set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set input [$inst findITerm CLK]
   if {[$input getNet] ne $clock_net} {

@@ -12,11 +12,13 @@ set block [ord::get_db_block]
 set port_regs [dict create]
 set skid_regs [dict create]
 set controls  {}
+
+# Database names carry their brackets escaped.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_result_port\.res_data\[(\d+)\]} $name -> bit]} {
+  if {[regexp {^u_result_port\.res_data\\?\[(\d+)\\?\]} $name -> bit]} {
     dict set port_regs $bit $inst
-  } elseif {[regexp {^u_result_port\.skid_data\[(\d+)\]} $name -> bit]} {
+  } elseif {[regexp {^u_result_port\.skid_data\\?\[(\d+)\\?\]} $name -> bit]} {
     dict set skid_regs $bit $inst
   } elseif {[regexp {^u_result_port\.(res_valid|collected_ready)} $name]} {
     lappend controls $inst
