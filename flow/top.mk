@@ -165,6 +165,28 @@ top-bumps: top-floorplan
 	python3 scripts/make_bumps.py $(TOP_BUILD)/tfu_top_grid.def signoff/tfu_top_bumps.toml
 
 # ----------------------------------------------------------------------------
+# Static drop of the placed top
+# ----------------------------------------------------------------------------
+
+# Cells draw the power of the top's last sign-off and each slice that of its
+# own run, at the TT supply. Tree and repair buffers are not placed yet, so
+# their share is missing: this is an estimate, not a check.
+TOP_IR_POWER  ?= build/signoff/tfu_top/power/instances.tsv
+TOP_IR_SLICE  ?= build/signoff/tfu_slice/report.json
+TOP_IR_ODB    ?= $(TOP_RESULTS)/3_place.odb
+TOP_IR_OUT    ?= $(TOP_BUILD)/ir_place
+TOP_IR_VOLTS   = 0.7
+TOP_IR_LIMIT   = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/tfu_top.limits.toml', 'rb'))['limits']['ir_drop_pct'])")
+
+.PHONY: top-ir-placed
+top-ir-placed: top-place
+	TOP_IR_ODB=$(TOP_IR_ODB) TOP_IR_POWER=$(TOP_IR_POWER) TOP_IR_BUMPS=signoff/tfu_top_bumps.toml \
+	  TOP_IR_SLICE_MW=$$(python3 -c "import json; print(json.load(open('$(TOP_IR_SLICE)'))['figures']['power_mw'])") \
+	  TOP_IR_VOLTS=$(TOP_IR_VOLTS) TOP_IR_OUT=$(TOP_IR_OUT) \
+	  openroad -no_init -exit -threads $(TOP_CORES) flow/tfu_top/ir_map.tcl
+	python3 flow/tfu_top/ir_map.py $(TOP_IR_OUT) $(TOP_IR_VOLTS) $(TOP_IR_LIMIT) $(TOP_IR_OUT)/drop_map.png
+
+# ----------------------------------------------------------------------------
 # Constraints check
 # ----------------------------------------------------------------------------
 

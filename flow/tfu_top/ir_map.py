@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ir_map.py : worst drop by region and drop map of the top
+# ============================================================================
+"""usage: ir_map.py IR_FOLDER VOLTS LIMIT_PCT MAP.png"""
+
+import csv
+import os
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from render_placement import write_png  # noqa: E402
+
+PIXELS_PER_UM = 1
+GAP = 12
+
+# Colour ramp up to the limit, from blue through green and yellow to red.
+# Pins over the limit show in magenta.
+RAMP = numpy.array([(40, 60, 200), (40, 180, 90), (240, 220, 40), (220, 40, 30)], float)
+OVER = (230, 0, 230)
+EMPTY = (255, 255, 255)
+OUTLINE = (90, 90, 90)
+
+
+def read_outline(path):
+    die = None
+    slices = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            box = [float(value) for value in fields[1:5]]
+            if fields[0] == "die":
+                die = box
+            else:
+                slices.append(box)
+    return die, slices
+
+
+def region(x, y, slices):
+    for box in slices:
+        if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+            return "slice"
+    low = max(box[3] for box in slices if box[1] < 100)
+    high = min(box[1] for box in slices if box[1] > 100)
+    if low < y < high:
+        return "spine"
+    left = min(box[0] for box in slices)
+    right = max(box[2] for box in slices)
+    bottom = min(box[1] for box in slices)
+    top = max(box[3] for box in slices)
+    if x < left or x > right or y < bottom or y > top:
+        return "edge strip"
+    return "channel"
+
+
+def colour(fraction):
+    if fraction > 1.0:
+        return OVER
+    position = fraction * (len(RAMP) - 1)
+    index = min(int(position), len(RAMP) - 2)
+    mix = position - index
+    return tuple(int(value) for value in RAMP[index] * (1 - mix) + RAMP[index + 1] * mix)
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    folder, volts, limit, picture = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
+    die, slices = read_outline(os.path.join(folder, "outline.txt"))
+    width = int(round((die[2] - die[0]) * PIXELS_PER_UM))
+    height = int(round((die[3] - die[1]) * PIXELS_PER_UM))
+    image = numpy.full((height, 2 * width + GAP, 3), 255, numpy.uint8)
+
+    for panel, (net, supply) in enumerate((("VDD", volts), ("VSS", 0.0))):
+        drops = numpy.zeros((height, width))
+        worst = {}
+        over = 0
+        count = 0
+        with open(os.path.join(folder, f"{net}.voltage.csv")) as handle:
+            for row in csv.DictReader(handle):
+                x = float(row["X location"])
+                y = float(row["Y location"])
+                drop = abs(float(row["Voltage"]) - supply) / volts * 100.0
+                count += 1
+                over += drop > limit
+                place = region(x, y, slices)
+                if drop > worst.get(place, (0.0,))[0]:
+                    worst[place] = (drop, row["Instance"], x, y)
+                column = min(int((x - die[0]) * PIXELS_PER_UM), width - 1)
+                line = min(int((die[3] - y) * PIXELS_PER_UM), height - 1)
+                drops[line, column] = max(drops[line, column], drop)
+
+        overall = max(worst.values())
+        print(f"{net}: worst {overall[0]:.2f}% ({overall[0] * volts * 10:.1f} mV) at {overall[1]}"
+              f" ({overall[2]:.1f}, {overall[3]:.1f}); {over} of {count} pins over {limit}%")
+        for place in ("slice", "spine", "channel", "edge strip"):
+            if place in worst:
+                drop, name, x, y = worst[place]
+                print(f"  {place:<11} {drop:6.2f}%  {name} ({x:.1f}, {y:.1f})")
+
+        # Each pixel holds the worst pin in it, and empty pixels take the
+        # worst of their neighbours so that rows read as areas.
+        filled = drops.copy()
+        for shift_y in (-1, 0, 1):
+            for shift_x in (-1, 0, 1):
+                filled = numpy.maximum(filled, numpy.roll(numpy.roll(drops, shift_y, 0), shift_x, 1))
+        offset = panel * (width + GAP)
+        for line in range(height):
+            for column in range(width):
+                value = filled[line, column]
+                image[line, offset + column] = colour(value / limit) if value > 0 else EMPTY
+        for box in slices:
+            left = offset + int(box[0] * PIXELS_PER_UM)
+            right = offset + min(int(box[2] * PIXELS_PER_UM), width - 1)
+            top = int((die[3] - box[3]) * PIXELS_PER_UM)
+            bottom = min(int((die[3] - box[1]) * PIXELS_PER_UM), height - 1)
+            image[top, left:right + 1] = OUTLINE
+            image[bottom, left:right + 1] = OUTLINE
+            image[top:bottom + 1, left] = OUTLINE
+            image[top:bottom + 1, right] = OUTLINE
+
+    write_png(picture, image)
+
+
+if __name__ == "__main__":
+    main()
