@@ -21,7 +21,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Standard cells: rails, M5 straps and narrow M6 bands
+# Standard cells: rails, M5 straps, M6 bands and pieces
 # ----------------------------------------------------------------------------
 
 define_pdn_grid -name top -voltage_domains CORE
@@ -32,10 +32,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # M5 pairs every 5.4 um, so every 10 um channel holds at least one
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M6 only in narrow bands, so the 512 load-return wires keep every M6 track
-# from end to end between them: one pair 2 um inside each edge of the spine,
-# and one in the middle of each edge channel. An offset places the centre of
-# a pair's first strap.
+# Across the spine M6 only in narrow bands, so the 512 load-return wires keep
+# every M6 track from end to end between them: one pair 2 um inside each edge
+# of the spine, and one in the middle of the north and south edge strips. An
+# offset places the centre of a pair's first strap.
 set band_width   0.544
 set band_spacing 0.4
 set band_pair    [expr {2 * $band_width + $band_spacing}]
@@ -44,6 +44,22 @@ foreach band_y [list $edge_middle [expr {$spine_low + 2.0}] \
     [expr {$spine_high - 2.0 - $band_pair}] [expr {$die_height - $edge_middle - $band_pair}]] {
   add_pdn_stripe -grid top -layer M6 -width $band_width -spacing $band_spacing \
     -pitch $die_height -offset [format %.3f [expr {$band_y - $core_y}]] -number_of_straps 1
+}
+
+# M6 pieces in the channels and edge strips
+# Stripes across each slice row at the M7 pitch are cut by the slices into
+# one short piece per channel and edge strip. Without them the rows there
+# reach M7 only along the M5 straps, from the bands up to 200 um away.
+set piece_width   0.288
+set piece_spacing 0.4
+set piece_pitch   10.8
+set slice_height  [lindex [slice_size] 1]
+set pieces [expr {int(($slice_height - $piece_pitch / 2) / $piece_pitch) + 1}]
+foreach slice {4 0} {
+  set row_y [lindex [slice_place $slice] 1]
+  add_pdn_stripe -grid top -layer M6 -width $piece_width -spacing $piece_spacing \
+    -pitch $piece_pitch -offset [format %.3f [expr {$row_y + $piece_pitch / 2 - $core_y}]] \
+    -number_of_straps $pieces
 }
 
 # ----------------------------------------------------------------------------
@@ -76,5 +92,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slices: M7 joins their M6 supply straps
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells tfu_slice -halo {0 0 0 0}
+# Over the pins only, since a grid over the outline also joins the pieces that
+# reach into a slice's edge, on top of the vias of the grid above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells tfu_slice -halo {0 0 0 0} \
+  -grid_over_pg_pins
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -36,7 +36,6 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
   set rails  {}
-  set joints {}
   set m6_via ""
   set m8_via ""
   foreach swire [$net getSWires] {
@@ -50,7 +49,6 @@ foreach net_name {VDD VSS} {
       }
       lassign [via_layers $box] via bottom top
       if {$bottom eq "M6" && $top eq "M7"} {
-        lappend joints [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         foreach slice $slices {
           if {[inside [$slice getBBox] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
             set m6_via $via
@@ -77,11 +75,14 @@ foreach net_name {VDD VSS} {
       set high [$outline yMax]
     }
 
-    # The slice's M6 straps of this net lie where the grid's vias join them.
+    # Levels of the slice's M6 supply pins of this net. The grid's own M6-M7
+    # vias inside the outline are no guide, since the pieces of the channels
+    # reach into its edge.
     set levels {}
-    foreach joint $joints {
-      lassign $joint x y
-      if {[inside $outline $x $y] && $y >= $low && $y <= $high && $y ni $levels} {
+    foreach shape [[$slice findITerm $net_name] getGeometries] {
+      lassign $shape layer pin
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$layer getName] eq "M6" && $y >= $low && $y <= $high && $y ni $levels} {
         lappend levels $y
       }
     }
