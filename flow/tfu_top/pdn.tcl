@@ -63,19 +63,24 @@ foreach slice {4 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Upper grid: M7 over everything, M8, and M9 under the bumps
+# Upper grid: M7 over everything, M8, and M9 under and between the bumps
 # ----------------------------------------------------------------------------
 
+# M8 and M9 carry no signals, so they are as dense as their spacing rules
+# allow. M8 pairs every 5.4 um keep the 1.0 um that straps of 1.6 um need.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
 
 # Bumps stand at a 50 um pitch, centred on the die. Each bump column gets a
 # VDD and a VSS M9 strap 6 um apart, both under its 16 um pad, so a bump of
-# either net is fed by the strap of its own net.
+# either net is fed by the strap of its own net. Three more pairs between
+# the columns lie outside the pads.
 set columns [expr {int($die_width / 50)}]
 set first_column [expr {($die_width - ($columns - 1) * 50) / 2.0}]
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.0 -pitch 50 \
-  -offset [format %.3f [expr {$first_column - 3.0 - $core_x}]]
+set m9_pitch 12.5
+set m9_offset [expr {fmod($first_column - 3.0 - $core_x, $m9_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.0 -pitch $m9_pitch \
+  -offset [format %.3f $m9_offset]
 
 # ----------------------------------------------------------------------------
 # Connections
