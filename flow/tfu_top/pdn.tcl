@@ -29,8 +29,10 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 pairs every 5.4 um, so every 10 um channel holds at least one
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um, near the 2.976 um of the platform's block grid.
+# Across the spine they alone carry the rows' current to the M6 bands, up to
+# 28 um away.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # Across the spine M6 only in narrow bands, so the 512 load-return wires keep
 # every M6 track from end to end between them: one pair 2 um inside each edge
