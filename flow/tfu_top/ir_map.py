@@ -10,7 +10,10 @@ import sys
 
 import numpy
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "..", "scripts"))
+from make_bumps import PAD, bump_centres  # noqa: E402
 from render_placement import write_png  # noqa: E402
 
 PIXELS_PER_UM = 1
@@ -64,6 +67,41 @@ def colour(fraction):
     return tuple(int(value) for value in RAMP[index] * (1 - mix) + RAMP[index + 1] * mix)
 
 
+def currents(path, net, die):
+    """Current of each bump and the largest current in each layer, in mA."""
+    columns = bump_centres(die[0], die[2])
+    rows = bump_centres(die[1], die[3])
+    parity = 0 if net == "VDD" else 1
+    bumps = [(x, y) for column, x in enumerate(columns) for row, y in enumerate(rows)
+             if (column + row) % 2 == parity]
+    fed = [0.0] * len(bumps)
+    largest = {}
+
+    def pad(layer, x, y):
+        if layer != "M9":
+            return None
+        for index, (bump_x, bump_y) in enumerate(bumps):
+            if abs(x - bump_x) <= PAD / 2.0 and abs(y - bump_y) <= PAD / 2.0:
+                return index
+        return None
+
+    with open(path) as handle:
+        handle.readline()
+        for line in handle:
+            fields = line.strip().split(",")
+            first = (fields[0], float(fields[1]), float(fields[2]))
+            second = (fields[3], float(fields[4]), float(fields[5]))
+            current = abs(float(fields[6])) * 1e3
+            kind = first[0] if first[0] == second[0] else f"{first[0]}-{second[0]}"
+            largest[kind] = max(largest.get(kind, 0.0), current)
+            inside = [pad(*first), pad(*second)]
+            if inside[0] != inside[1]:
+                for index in inside:
+                    if index is not None:
+                        fed[index] += current
+    return bumps, fed, largest
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
@@ -99,6 +137,15 @@ def main():
             if place in worst:
                 drop, name, x, y = worst[place]
                 print(f"  {place:<11} {drop:6.2f}%  {name} ({x:.1f}, {y:.1f})")
+
+        current_file = os.path.join(folder, f"{net}.current.csv")
+        if os.path.exists(current_file):
+            bumps, fed, largest = currents(current_file, net, die)
+            most = max(range(len(bumps)), key=lambda index: fed[index])
+            print(f"  bumps       {len(bumps)}, {sum(fed):.1f} mA in all, {sum(fed) / len(bumps):.2f} mA"
+                  f" mean, {fed[most]:.2f} mA at most ({bumps[most][0]:.1f}, {bumps[most][1]:.1f})")
+            print("  largest segment or via current, mA: "
+                  + ", ".join(f"{kind} {value:.3f}" for kind, value in sorted(largest.items())))
 
         # Each pixel holds the worst pin in it, and empty pixels take the
         # worst of their neighbours so that rows read as areas.

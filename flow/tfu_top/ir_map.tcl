@@ -106,5 +106,6 @@ foreach slice $slices {
 close $outline
 
 foreach name {VDD VSS} {
-  analyze_power_grid -net $name -voltage_file $::env(TOP_IR_OUT)/$name.voltage.csv
+  analyze_power_grid -net $name -voltage_file $::env(TOP_IR_OUT)/$name.voltage.csv \
+    -enable_em -em_outfile $::env(TOP_IR_OUT)/$name.current.csv
 }
