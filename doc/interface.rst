@@ -75,15 +75,16 @@ taken. The shader core may change or withdraw an offered request.
 
 Results come back in the order of their requests, and lane k of a result
 belongs to lane k of its request. Every request gives exactly one result.
-The result register fills whether or not ``res_ready`` is 1, so
-``res_valid`` rises as soon as a result is complete.
+``res_valid`` is set one edge after a result is complete, whether or not
+``res_ready`` is 1.
 
 The unit takes one request per cycle while every footprint hits the
 decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 11
 cycles after its request is taken (request at edge 0, ``res_valid`` set at
-edge 10, result taken at edge 11 with ``res_ready`` high). In a sustained
-stream that has stalled once, each slice's sample buffer keeps one sample,
-and each hit then takes 12 cycles. The bound is 12 cycles.
+edge 10, result taken at edge 11 with ``res_ready`` high). Once a
+sustained stream has stalled, for any number or length of stalls, each
+slice's sample buffer keeps one sample and each hit takes 12 cycles. The
+bound is 12 cycles.
 
 2.2 Sample
 ----------
