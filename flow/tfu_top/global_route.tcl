@@ -31,8 +31,9 @@ report_worst_slack -min -digits 1
 # Repair
 # ============================================================================
 
-# Slew and capacitance first, then the port register regions, then hold
-# with test_mode free, as after the clock tree. The resizer keeps the
+# Slew and capacitance first, then hold with test_mode free, as after the
+# clock tree, then the port register regions. A resizer run after the
+# regions' own edits stopped with EST-0104. The resizer keeps the
 # global routes of the nets that it changes, so the incremental route after
 # it only follows the legalisation. Setup is not repaired here:
 # a setup repair on global-route parasitics made no progress in 20 minutes
@@ -43,6 +44,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # ============================================================================
@@ -63,17 +75,6 @@ correct_regions 3 {global_route -start_incremental} {
   estimate_parasitics -global_routing
 }
 report_regions "global route, corrected"
-
-# ============================================================================
-# Hold
-# ============================================================================
-
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
 
 check_placement -verbose
 report_worst_slack -max -digits 1
