@@ -170,17 +170,21 @@ top-bumps: top-floorplan
 
 # Cells draw the power of the top's last sign-off and each slice that of its
 # own run, at the TT supply. Tree and repair buffers are not placed yet, so
-# their share is missing: this is an estimate, not a check.
+# their share is missing: this is an estimate, not a check. TOP_IR_REGRID=1
+# puts the present grid on an earlier database first (TOP_IR_ODB).
 TOP_IR_POWER  ?= build/signoff/tfu_top/power/instances.tsv
 TOP_IR_SLICE  ?= build/signoff/tfu_slice/report.json
 TOP_IR_ODB    ?= $(TOP_RESULTS)/3_place.odb
 TOP_IR_OUT    ?= $(TOP_BUILD)/ir_place
+TOP_IR_REGRID ?= 0
 TOP_IR_VOLTS   = 0.7
 TOP_IR_LIMIT   = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/tfu_top.limits.toml', 'rb'))['limits']['ir_drop_pct'])")
+TOP_IR_SIZES   = $(shell sed -n 's/^export \(TOP_[A-Z]*_UM\) *= *\([0-9.]*\)$$/\1=\2/p' flow/tfu_top/config.mk)
 
 .PHONY: top-ir-placed
 top-ir-placed: top-place
-	TOP_IR_ODB=$(TOP_IR_ODB) TOP_IR_POWER=$(TOP_IR_POWER) TOP_IR_BUMPS=signoff/tfu_top_bumps.toml \
+	$(TOP_IR_SIZES) TOP_IR_REGRID=$(TOP_IR_REGRID) \
+	  TOP_IR_ODB=$(TOP_IR_ODB) TOP_IR_POWER=$(TOP_IR_POWER) TOP_IR_BUMPS=signoff/tfu_top_bumps.toml \
 	  TOP_IR_SLICE_MW=$$(python3 -c "import json; print(json.load(open('$(TOP_IR_SLICE)'))['figures']['power_mw'])") \
 	  TOP_IR_VOLTS=$(TOP_IR_VOLTS) TOP_IR_OUT=$(TOP_IR_OUT) \
 	  openroad -no_init -exit -threads $(TOP_CORES) flow/tfu_top/ir_map.tcl

@@ -6,6 +6,20 @@ read_db $::env(TOP_IR_ODB)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
+# On request the database's supply wires are replaced by the present grid,
+# so that a routed database of an earlier grid gives the drop of its whole
+# cell set on this one.
+if {[info exists ::env(TOP_IR_REGRID)] && $::env(TOP_IR_REGRID) == 1} {
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  source [file join [file dirname [info script]] pdn.tcl]
+  pdngen
+  source [file join [file dirname [info script]] pdn_spine_edge.tcl]
+}
+
 # Sheet and cut resistance of the kit, in ohm per square and per cut. The
 # platform leaves M8 and M9 without a value, and the sign-off reads all three
 # upper layers at 0.401.
