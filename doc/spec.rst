@@ -422,7 +422,171 @@ and ends on the port stage's ready late in the cycle. The port stage's
 registers load through enables for the same reason, since ``res_ready``
 arrives 420 ps into the cycle.
 
-10. Verification
+10. Power grid
+==============
+
+The top is fed only by bumps on a 50 um pitch over the outline, VDD and VSS
+alternating as a checkerboard, which gives 41 VDD and 40 VSS bumps on the
+457.8 by 487.1 um die. Each bump is a 16 um pad on M9. The slices take their supply at their
+own M6 straps, which the top's M7 straps join. The top's own cells stand in
+the spine, in the three channels between the slice columns and in the four
+edge strips. The requirement allows a static drop of 3% on each rail at 1.25
+times the peak workload's power, which is 2.4% at the workload's own power,
+where the sign-off judges it. Because the drops of the two levels add, the
+top takes 1.9% of it and the slice 0.5%.
+
+10.1 Supply current
+-------------------
+
+The peak workload's power is that of the sign-off of run 05 (``test=workload``,
+mode ``func``, corner TT). Each slice counts with the power of its own
+sign-off run, in which each SRAM counts with 2.0 mW more than its Liberty
+power. The currents of each rail at 0.7 V are given in the table below.
+
+.. table:: Supply current
+
+   ============  ==========  ==============  ======================
+   load          power       1.25 times      current at 1.25 times
+   ============  ==========  ==============  ======================
+   one slice     24.85 mW    31.1 mW         44.4 mA
+   eight slices  198.8 mW    248.5 mW        355.0 mA
+   top cells     24.2 mW     30.3 mW         43.3 mA
+   whole top     223.0 mW    278.8 mW        398.3 mA
+   ============  ==========  ==============  ======================
+
+Of the top's cells, 16.9 mW stand in the spine, 3.2 mW in the channels and
+4.2 mW in the edge strips. The densest 10.8 um columns of the spine hold the
+two load-return stages, near x = 100 um and x = 355 um, and draw 3.5 and
+4.3 uW per um2, against 1.0 uW per um2 over the whole die. The busiest
+10.8 um of a channel draws 0.15 mW.
+
+10.2 Straps
+-----------
+
+The floorplan's power-grid step draws the straps in the table below. Each
+line gives the straps of one net, and the VDD and VSS straps of a layer lie
+side by side in pairs.
+
+.. table:: Supply straps of the top
+
+   ======  ==========  ========  ===========  =========================================
+   layer   direction   width     pitch        extent
+   ======  ==========  ========  ===========  =========================================
+   M1, M2  horizontal  0.018 um  0.54 um      rails of every row
+   M5      vertical    0.12 um   2.7 um       spine, channels and edge strips
+   M6      horizontal  0.544 um  one band     2 um inside each spine edge, middle of
+                                              the north and south edge strips
+   M6      horizontal  0.288 um  10.8 um      one piece across each channel and the
+                                              east and west edge strips
+   M7      vertical    0.544 um  10.8 um      whole die, with one more strap in every
+                                              10.8 um over the 40 um of each slice next
+                                              to the spine
+   M8      horizontal  1.6 um    5.4 um       whole die
+   M9      vertical    2.0 um    12.5 um      whole die, every fourth pair under a bump
+                                              column
+   ======  ==========  ========  ===========  =========================================
+
+M8 and M9 carry no signals, so their straps are as dense as the spacing rules
+allow. Straps of 1.6 um need 1.0 um between them on M8, which allows 2.0 um at
+most, and a pair every 5.4 um leaves 1.1 um. The M9 pair of each bump column
+lies under its pads, and the three pairs between the columns lie outside
+them, so each bump feeds only the strap of its own net. M7 is shared with
+the signals that cross the slices and keeps 10.8 um.
+
+The spine has M6 only in its two bands, so that every M6 track between them
+is left to the 512 load-return wires from end to end. Across the spine the
+M5 straps alone carry the rows' current to the bands, up to 28 um, which
+sets their pitch. In the channels and the east and west edge strips the M6
+pieces join the M5 straps to the M7 straps above, and take less than a tenth
+of a channel's M6 tracks. Vias between M6 and M7 are drawn at a cut pitch of
+0.34 by 0.08 um and those between M8 and M9 at 0.114 um, which the kit's rule
+deck needs.
+
+10.3 Current per bump and per strap
+-----------------------------------
+
+The currents below are at 1.25 times the peak workload's power, from the
+static analysis of run 05's routed cells on this grid (``make top-ir-placed``
+with ``TOP_IR_REGRID=1``). Each strap figure is the largest current in one
+segment of that layer. The kit gives no current density limits, so they are
+not judged.
+
+.. table:: Current at 1.25 times the peak workload's power
+
+   ====================  =========  =========  =====================================
+   element               VDD        VSS        where
+   ====================  =========  =========  =====================================
+   bump, mean            9.7 mA     10.0 mA    398.3 mA over 41 and 40 bumps
+   bump, largest         17.8 mA    15.7 mA    at x = 178.9 um, y = 293.5 and 43.5 um
+   M9 strap              3.7 mA     2.4 mA     next to a bump
+   M8 strap              2.1 mA     1.6 mA     over a slice
+   M7 strap              1.3 mA     1.6 mA     over a slice
+   M6 band               0.54 mA    0.50 mA    spine
+   M6 piece              0.16 mA    0.21 mA    channels and edge strips
+   M5 strap              0.21 mA    0.24 mA    spine
+   ====================  =========  =========  =====================================
+
+10.4 Path from a bump to a channel row
+--------------------------------------
+
+The row of the middle channel at (230.4, 145.0) um lies under the VDD bump at
+(228.9, 143.5) um, which feeds the M9 strap right above the row. The table
+below gives the resistance of each element on the VDD path from that strap,
+from the kit's sheet and cut resistances, with 0.401 ohm per square on M7 to
+M9.
+
+.. table:: VDD path from the bump at (228.9, 143.5) um to the row at (230.4, 145.0) um
+
+   ================================  ====================  ==========
+   element                           size                  resistance
+   ================================  ====================  ==========
+   M8-M9 via under the pad           252 cuts              0.03 ohm
+   M8 strap to the channel's M7      1.6 by 7.4 um         1.9 ohm
+   M7-M8 via                         147 cuts              0.06 ohm
+   M7 strap to the nearest piece     0.544 by 1.4 um       1.0 ohm
+   M6-M7 via                         6 cuts                1.4 ohm
+   M6 piece to an M5 strap           0.288 by 6.6 um       8.7 ohm
+   M5-M6 via                         2 cuts                5.9 ohm
+   M5 strap to the row               0.12 by 0.7 um        2.7 ohm
+   M2 to M5 via stack                3, 2 and 2 cuts       20.2 ohm
+   M1 and M2 rails to the cell       0.018 by 0.7 um       19 ohm
+   ================================  ====================  ==========
+
+Below M7 the path carries only the channel's own load, about 0.2 mA for each
+net and piece at 1.25 times. Without the pieces the same row reached M7
+only along 70 um of M5 to the spine's band, 270 ohm for each strap, and run
+05 dropped 16.5% there.
+
+10.5 Drop
+---------
+
+The table below gives the worst static drop of each rail at the peak
+workload's own power, where the top's limit is 1.9%. The estimates come from
+``make top-ir-placed``, which feeds the grid at the bumps' feed points with
+the cell power of run 05's sign-off. A placed database has no tree or
+repair buffers yet, which leaves out 8.9 of the top cells' 24.2 mW, so run
+05's routed cells on this grid give the closer estimate.
+
+.. table:: Worst static drop at the peak workload's power
+
+   ===========================  ==========  ======  ======  ===================================
+   database                     grid        VDD     VSS     worst place
+   ===========================  ==========  ======  ======  ===================================
+   run 05 routed, sign-off      run 05      16.53%  16.63%  middle channel (230.4, 145.0)
+   run 05 routed cells          this grid   1.51%   1.55%   spine at the first load-return
+                                                            stage (100.9, 243.8)
+   run 05 placed                run 05      3.76%   3.74%   east edge strip (451.7, 140.7)
+   placed with this grid        this grid   0.95%   1.04%   VDD at the first load-return stage
+                                                            (100.6, 243.3), VSS at slice 3's
+                                                            pins
+   ===========================  ==========  ======  ======  ===================================
+
+On run 05's routed cells the M6 pieces alone left 2.53% (VDD) in the middle
+of the spine. The denser M8 and M9 straps brought this to 2.23%, with the
+slices' pins down from 1.41% to 0.92%, and M5 at 2.7 um then to 1.51%. No
+routed database of this grid has been signed off yet.
+
+11. Verification
 ================
 
 The testbench ``tfu_tb`` checks the top at its ports against the cases that
