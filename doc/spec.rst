@@ -565,7 +565,9 @@ workload's own power, where the top's limit is 1.9%. The estimates come from
 ``make top-ir-placed``, which feeds the grid at the bumps' feed points with
 the cell power of run 05's sign-off. A placed database has no tree or
 repair buffers yet, which leaves out 8.9 of the top cells' 24.2 mW, so run
-05's routed cells on this grid give the closer estimate.
+05's routed cells on this grid give the closer estimate. Placed again with
+this grid, the top repeats run 05's placement exactly (760,043 um of
+half-perimeter wire length), so the two placed rows differ only in the grid.
 
 .. table:: Worst static drop at the peak workload's power
 
@@ -576,7 +578,7 @@ repair buffers yet, which leaves out 8.9 of the top cells' 24.2 mW, so run
    run 05 routed cells          this grid   1.51%   1.55%   spine at the first load-return
                                                             stage (100.9, 243.8)
    run 05 placed                run 05      3.76%   3.74%   east edge strip (451.7, 140.7)
-   placed with this grid        this grid   0.95%   1.04%   VDD at the first load-return stage
+   run 05 placed                this grid   0.95%   1.04%   VDD at the first load-return stage
                                                             (100.6, 243.3), VSS at slice 3's
                                                             pins
    ===========================  ==========  ======  ======  ===================================
