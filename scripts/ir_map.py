@@ -10,12 +10,12 @@ folder of one level's sign-off run, and prints the worst drop of each rail."""
 import math
 import os
 import re
-import struct
 import sys
 import tomllib
-import zlib
 
 import numpy
+
+from picture import ramp, write_png
 
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 LONG_SIDE = 600
@@ -40,22 +40,6 @@ GLYPHS = {
 
 def fail(message):
     sys.exit(f"ir_map: {message}")
-
-
-def write_png(path, image, comment):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[y].tobytes() for y in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"tEXt", b"Comment\x00" + comment.encode()))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 # ============================================================================
@@ -111,14 +95,6 @@ def read_limit(path):
 # ============================================================================
 # Picture
 # ============================================================================
-
-def ramp(anchors, position):
-    position = numpy.clip(position, 0.0, 1.0) * (len(anchors) - 1)
-    low = numpy.minimum(position.astype(int), len(anchors) - 2)
-    share = (position - low)[..., None]
-    table = numpy.array(anchors, dtype=float)
-    return table[low] * (1 - share) + table[low + 1] * share
-
 
 def colours(drop, limit, scale):
     under = ramp(UNDER, drop / limit)
