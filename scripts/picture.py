@@ -1,11 +1,20 @@
 # ============================================================================
-# picture.py : PNG writer and colour ramp for maps
+# picture.py : PNG writer, colour ramp and box lists for maps
 # ============================================================================
 
 import struct
 import zlib
 
 import numpy
+
+
+def read_boxes(path):
+    boxes = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            boxes.append((fields[0], [float(value) for value in fields[1:5]]))
+    return boxes
 
 
 def ramp(anchors, position):

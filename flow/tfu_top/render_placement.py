@@ -3,11 +3,13 @@
 # render_placement.py : placement picture and RUDY map of the top
 # ============================================================================
 
-import struct
+import os
 import sys
-import zlib
 
 import numpy
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from picture import read_boxes, write_png  # noqa: E402
 
 PIXELS_PER_UM = 2
 TILE_UM = 5.0
@@ -29,32 +31,14 @@ ORDER = ["die", "macro", "tap", "logic", "buffer", "flop", "stage", "gate", "pin
 TRACK_SUPPLY = 2 / 0.036 + 2 / 0.048 + 2 / 0.064
 
 
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[y].tobytes() for y in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
 def read_shapes(path):
     shapes = {kind: [] for kind in COLOURS}
     nets = []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            box = [float(value) for value in fields[1:5]]
-            if fields[0] == "net":
-                nets.append(box)
-            else:
-                shapes[fields[0]].append(box)
+    for kind, box in read_boxes(path):
+        if kind == "net":
+            nets.append(box)
+        else:
+            shapes[kind].append(box)
     return shapes, nets
 
 
