@@ -10,11 +10,9 @@ import sys
 
 import numpy
 
-HERE = os.path.dirname(os.path.abspath(__file__))
-sys.path.insert(0, HERE)
-sys.path.insert(0, os.path.join(HERE, "..", "..", "scripts"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from make_bumps import PAD, bump_centres  # noqa: E402
-from render_placement import write_png  # noqa: E402
+from picture import ramp, read_boxes, write_png  # noqa: E402
 
 PIXELS_PER_UM = 1
 GAP = 12
@@ -28,16 +26,9 @@ OUTLINE = (90, 90, 90)
 
 
 def read_outline(path):
-    die = None
-    slices = []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            box = [float(value) for value in fields[1:5]]
-            if fields[0] == "die":
-                die = box
-            else:
-                slices.append(box)
+    boxes = read_boxes(path)
+    die = next(box for kind, box in boxes if kind == "die")
+    slices = [box for kind, box in boxes if kind != "die"]
     return die, slices
 
 
@@ -56,15 +47,6 @@ def region(x, y, slices):
     if x < left or x > right or y < bottom or y > top:
         return "edge strip"
     return "channel"
-
-
-def colour(fraction):
-    if fraction > 1.0:
-        return OVER
-    position = fraction * (len(RAMP) - 1)
-    index = min(int(position), len(RAMP) - 2)
-    mix = position - index
-    return tuple(int(value) for value in RAMP[index] * (1 - mix) + RAMP[index + 1] * mix)
 
 
 def currents(path, net, die):
@@ -154,10 +136,10 @@ def main():
             for shift_x in (-1, 0, 1):
                 filled = numpy.maximum(filled, numpy.roll(numpy.roll(drops, shift_y, 0), shift_x, 1))
         offset = panel * (width + GAP)
-        for line in range(height):
-            for column in range(width):
-                value = filled[line, column]
-                image[line, offset + column] = colour(value / limit) if value > 0 else EMPTY
+        fraction = filled / limit
+        field = numpy.where((fraction > 1.0)[..., None], OVER, ramp(RAMP, fraction))
+        field = numpy.where((filled > 0)[..., None], field, EMPTY)
+        image[:, offset:offset + width] = field.astype(numpy.uint8)
         for box in slices:
             left = offset + int(box[0] * PIXELS_PER_UM)
             right = offset + min(int(box[2] * PIXELS_PER_UM), width - 1)
