@@ -56,7 +56,7 @@ proc region_roots {} {
   set block [ord::get_db_block]
   set names {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_region_\d+$} [$inst getName]]} {
+    if {[regexp {^clkbuf_region_\d+(_late)?$} [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
@@ -88,15 +88,27 @@ proc find_region_pins {} {
   }
 }
 
-# Offset of a region's mean arrival from the mean of every core register,
-# at SS and FF
-proc region_error {root mean} {
-  lassign $mean mean_late mean_early
-  lassign [mean_arrival [dict get $::region_pins $root]] late early
-  return [list [expr {$late - $mean_late}] [expr {$early - $mean_early}]]
+# A late region is aimed this far after the mean, at SS and FF (the
+# ratio of the tree's mean insertion at the two corners).
+set ::late_offset {60.0 34.0}
+
+proc target_offset {root} {
+  if {[string match *_late [$root getName]]} {
+    return $::late_offset
+  }
+  return {0.0 0.0}
 }
 
-# One line a region, and the worst offset
+# Offset of a region's mean arrival from its target, the mean of every core
+# register or that plus the late offset, at SS and FF
+proc region_error {root mean} {
+  lassign $mean mean_late mean_early
+  lassign [target_offset $root] offset_late offset_early
+  lassign [mean_arrival [dict get $::region_pins $root]] late early
+  return [list [expr {$late - $mean_late - $offset_late}] [expr {$early - $mean_early - $offset_early}]]
+}
+
+# One line a region, off its target, and the worst offset
 proc report_regions {label} {
   set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
   set mean [mean_arrival $::register_pins]

@@ -173,7 +173,7 @@ estimate_parasitics -placement
 set ::taps [main_taps $clock_net]
 lassign [mean_arrival $::main_pins] main_late main_early
 foreach root $region_roots {
-  attach $root [expr {$main_late - [dict get $region_insertion $root]}]
+  attach $root [expr {$main_late + [lindex [target_offset $root] 0] - [dict get $region_insertion $root]}]
 }
 
 set legalise {

@@ -129,9 +129,30 @@ foreach pin [dict values $members] {
   dict lappend regions [list [expr {int($x / $dbu / $region_pitch)}] [expr {int($y / $dbu / $region_pitch)}]] $input
 }
 
+# The result lanes' registers and pointers load in the cycle in which the
+# slices' result_valid arrives, through a condition that gathers all eight
+# slices across the spine. That path missed setup by 55 ps after the tree,
+# while the lanes' outputs to the result port had 155 ps to spare, so the
+# lanes are clocked late by a region of their own (late_offset in
+# clock_regions.tcl).
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![regexp {^u_result\.g_lane.*u_fifo/(result|read_pointer|write_pointer|count)} [$inst getName]]
+      || [dict exists $members [get_full_name $pin]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend regions [list late [expr {int($x / $dbu / $region_pitch)}] [expr {int($y / $dbu / $region_pitch)}]] \
+    [$inst findITerm CLK]
+}
+
 set index 0
 foreach key [lsort [dict keys $regions]] {
   set inputs [dict get $regions $key]
+  set name clkbuf_region_$index
+  if {[lindex $key 0] eq "late"} {
+    set name clkbuf_region_${index}_late
+  }
   set sum_x 0
   set sum_y 0
   foreach input $inputs {
@@ -139,8 +160,8 @@ foreach key [lsort [dict keys $regions]] {
     incr sum_x $x
     incr sum_y $y
   }
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_region_$index]
-  set net  [odb::dbNet_create $block clkbuf_region_${index}_net]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net  [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach input $inputs {
     $input disconnect
