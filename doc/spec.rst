@@ -605,9 +605,12 @@ one-block-per-cycle return full.
    run                                what it shows
    =================================  ===============================================
    test=workload                      hit throughput and latency, a request
-                                      taken in every cycle, a descriptor write
-                                      and MBIST start under sustained hits, then
-                                      the peak workload (section 10.2)
+                                      taken in every cycle, hits after
+                                      ``res_ready`` stalls of 1, 2, 3, 7 and 20
+                                      cycles and of random length (section
+                                      10.1), a descriptor write and MBIST start
+                                      under sustained hits, then the peak
+                                      workload (section 10.2)
    test=random, seeds 1 to 3          random traffic over every map type, format
                                       and ETC2 mode, random ``res_ready`` stalls,
                                       returns out of order
@@ -622,7 +625,10 @@ one-block-per-cycle return full.
    test=apb_reset                     ``presetn`` alone in each cycle of an access,
                                       and during a quiesce with ``res_ready`` low
    test=both_resets, seed 4           both resets together from a random state
-   test=descriptor                    descriptor write and MBIST start under traffic
+   test=descriptor                    descriptor write and MBIST start under
+                                      traffic, then each with 11 and with 12
+                                      requests outstanding and ``res_ready``
+                                      low (section 10.1)
    test=mbist                         MBIST pass, then a planted SRAM fault
    test=registers                     register map, clamping and errors
    test=misses                        stale returns before the first credit,
@@ -655,6 +661,45 @@ raise ``res_valid`` with ``res_ready`` low by edge 11. The bench drives
 ``res_ready`` after the falling edge and reads ``res_valid`` only at rising
 edges, so no check depends on ``res_valid`` answering ``res_ready`` in the
 same cycle.
+
+A stall of ``res_ready`` leaves results waiting in the top. In a stream
+offered in every cycle each later result then waits one more cycle for every
+edge at which an offered result was refused, until the port next has no
+result to offer. The stall passes of the workload run therefore judge every
+result by its latency less the refusals since the port was last empty. They
+run the hit case, in which every footprint hits, first with one stall of 1,
+2, 3, 7 or 20 cycles in a stream offered in every cycle, each from an empty
+unit, and then with stalls of 1 to 30 cycles at random while requests are
+offered in 50 to 100% of the cycles. The worst of these is printed as
+``hit_latency_after_stall_cycles`` and must not exceed 12. The check fails
+in particular when the port is empty while a hit's result is still
+outstanding 12 cycles after its request. The figures of the bench run of the
+port stage (``signoff run signoff/tfu_top.toml --only lock,design,bench``)
+are listed below. The whole latency is that of hits taken after the stall
+ended. Over the random stalls the latency less refusals is also at most 11.
+
+.. table:: Hits after one res_ready stall, test=workload
+
+   ================  =========================  =============
+   stall (cycles)    latency less refusals      whole latency
+   ================  =========================  =============
+   1                 11                         12
+   2                 11                         13
+   3                 11                         14
+   7                 11                         18
+   20                11                         12
+   ================  =========================  =============
+
+With ``res_ready`` low the top holds 11 results below the slices: eight in
+each lane's result FIFO, the result register and the two registers of the
+port stage. The descriptor run offers exactly 11 requests with ``res_ready``
+low, waits until every block fetch has returned, and writes a descriptor
+with its own value. It repeats this with 12 requests, and then both with an
+MBIST start. With 11 the access must complete before any result is taken,
+and the MBIST run must also end with the results still held. With 12 one
+footprint stays in its slice, so the access must still be waiting after 200
+``pclk`` cycles and complete only after ``res_ready`` rises. Every result
+must then arrive in order and match the case.
 
 10.2 Peak workload
 ------------------
