@@ -745,6 +745,13 @@ the APB side holds its request toggle at 0 for at least two ``pclk`` edges,
 so the core side sees no request edge in the extra cycle and no port
 behaviour can show the change. It stays listed here as a known survivor.
 
+With the stall passes and the cases with results held (section 10.1), the
+top's coverage run (``signoff run signoff/tfu_top.toml --only coverage``)
+reached 99.7% of the lines (764 of 766) and 99.0% of the branches (393 of
+397). Its mutant run (``--only mutants -j 2``) caught 29 of the 30 drawn
+mutants and 20 of the 20 in control logic, and the survivor is again the
+crossing reset's first stage.
+
 The slice's sign-off run of the 16-entry layout (run 06 of the slice) drew
 two more survivors, numbers 23 and 90. A 20 ns reset under sustained hits
 was added to ``test=core_reset`` for the first, and the ``res_ready``
