@@ -81,10 +81,12 @@ belongs to lane k of its request. Every request gives exactly one result.
 The unit takes one request per cycle while every footprint hits the
 decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 11
 cycles after its request is taken (request at edge 0, ``res_valid`` set at
-edge 10, result taken at edge 11 with ``res_ready`` high). Once a
-sustained stream has stalled, for any number or length of stalls, each
-slice's sample buffer keeps one sample and each hit takes 12 cycles. The
-bound is 12 cycles.
+edge 10, result taken at edge 11 with ``res_ready`` high). In a sustained
+stream with ``res_ready`` high, each slice's sample buffer keeps one sample
+and each hit takes 12 cycles. The bound is 12 cycles. A result that waits
+behind results held by ``res_ready`` is delayed by the cycles in which
+``res_ready`` refused an offered result, and without those cycles a hit
+takes at most 11 cycles after a stall.
 
 2.2 Sample
 ----------
@@ -282,7 +284,11 @@ quiesces the unit. ``req_ready`` falls at most 16 ``clk`` cycles after the
 setup phase of the access, whatever the traffic, and is held at 0 from that
 request boundary until
 every request taken before it has left the slices and no block fetch is
-outstanding. Results of those requests may still wait at ``res_data``. The
+outstanding. Results of those requests may still wait at ``res_data``:
+below the slices the unit holds 11 results (8 in each lane's result FIFO,
+the lane's result register and the two registers of the result port). With
+``res_ready`` held low, an access therefore completes with at most 11
+requests outstanding, and with more it waits until results are taken. The
 new value is then applied, every cached block is invalidated, and only then
 does the APB access complete. Requests taken before the quiesce are filtered
 with the old descriptors, and requests taken after it with the new ones.

@@ -610,7 +610,7 @@ one-block-per-cycle return full.
                                       cycles and of random length (section
                                       10.1), a descriptor write and MBIST start
                                       under sustained hits, then the peak
-                                      workload (section 10.2)
+                                      workload (section 11.2)
    test=random, seeds 1 to 3          random traffic over every map type, format
                                       and ETC2 mode, random ``res_ready`` stalls,
                                       returns out of order
@@ -618,7 +618,7 @@ one-block-per-cycle return full.
                                       texels, returns at the least round trip,
                                       then the corner and hit cases with
                                       ``res_ready`` toggling in every cycle and
-                                      with random stalls (section 10.1)
+                                      with random stalls (section 11.1)
    test=core_reset                    ``rst_n`` alone in mid-traffic with credits
                                       spent, stale returns, first credit at edge 5,
                                       and a 20 ns reset under sustained hits
@@ -628,7 +628,7 @@ one-block-per-cycle return full.
    test=descriptor                    descriptor write and MBIST start under
                                       traffic, then each with 11 and with 12
                                       requests outstanding and ``res_ready``
-                                      low (section 10.1)
+                                      low (section 11.1)
    test=mbist                         MBIST pass, then a planted SRAM fault
    test=registers                     register map, clamping and errors
    test=misses                        stale returns before the first credit,
@@ -637,7 +637,7 @@ one-block-per-cycle return full.
                                       one tap missing alone, five entries pending
    =================================  ===============================================
 
-10.1 Results and latency
+11.1 Results and latency
 ------------------------
 
 Every result is checked against the case in request order, and a result
@@ -701,7 +701,7 @@ footprint stays in its slice, so the access must still be waiting after 200
 ``pclk`` cycles and complete only after ``res_ready`` rises. Every result
 must then arrive in order and match the case.
 
-10.2 Peak workload
+11.2 Peak workload
 ------------------
 
 The peak case ends the workload run. Each of its 200 requests carries eight
@@ -732,7 +732,7 @@ signoff/tfu_top.toml --only lock,design,bench``) are listed below.
    peak_lrb_toggle_rate        0.500       256 of 512 bits in each cycle
    ==========================  ==========  ================================
 
-10.3 Coverage and mutants
+11.3 Coverage and mutants
 -------------------------
 
 The sign-off's coverage and mutation checks run on these runs in CI. In the
@@ -745,7 +745,7 @@ the APB side holds its request toggle at 0 for at least two ``pclk`` edges,
 so the core side sees no request edge in the extra cycle and no port
 behaviour can show the change. It stays listed here as a known survivor.
 
-With the stall passes and the cases with results held (section 10.1), the
+With the stall passes and the cases with results held (section 11.1), the
 top's coverage run (``signoff run signoff/tfu_top.toml --only coverage``)
 reached 99.7% of the lines (764 of 766) and 99.0% of the branches (393 of
 397). Its mutant run (``--only mutants -j 2``) caught 29 of the 30 drawn
