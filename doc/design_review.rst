@@ -83,3 +83,47 @@ specification carries, and the test or run that covers it. A run marked
                     write and toggle its acknowledge, so the    reset; an unapplied write is cancelled.     low, then a second write checked by
                     next write completes before it is applied.                                              its results
    =====  ========  ==========================================  ==========================================  ==========================================
+
+2. Result port stage
+====================
+
+The result port stage (specification 6.1) was examined against the
+requirements, the specification and the change alone, before its RTL was
+taken: a formal proof of the stage on its own (no result lost, duplicated,
+reordered or changed while held, and empty after a reset edge), a
+simulation of the whole top against the RTL before the change (13,293
+results, random and toggling ``res_ready``, a long stall, MBIST and both
+resets with the skid register full) and a four-state run. The findings and
+what covers each are listed below.
+
+.. table:: Findings on the result port stage
+
+   =====  =============  ==========================================  ==========================================  ==========================================
+   id     severity       finding                                     fix                                         covered by
+   =====  =============  ==========================================  ==========================================  ==========================================
+   DR-17  risk           Nothing in the flow places the stage at     ``flow/tfu_top/result_port_place.tcl``      top run 06: 770 registers placed
+                         the south edge, on which its benefit        puts each port register above its pin and   (FLW-0910); output setup of
+                         rests.                                      its skid register beside it.                ``res_data`` in the top's sign-off
+   DR-18  risk           ``res_ready`` still crosses about 220 um    The strip's registers are one clock         setup from ``res_ready`` in the top's
+                         along the edge to 386 loads.                region each 60 um, balanced to the mean.    sign-off of run 06
+   DR-19  risk           ``res_valid`` still has a path from the     None; it is a register output gated by      output setup of ``res_valid`` in the
+                         reset synchroniser in the spine.            the synchronised reset.                     top's sign-off of run 06
+   DR-20  risk           The hit latency equals the bound of 12      None; a request-side stage would exceed     bench ``test=workload``:
+                         cycles.                                     the bound.                                  ``hit_latency_cycles`` 12 and
+                                                                                                                 ``hit_latency_after_stall_cycles`` 11
+                                                                                                                 after stalls of 1 to 20 cycles
+   DR-21  documentation  Interface 2.1 named the result register     Interface 2.1 says when ``res_valid`` is    text
+                         as driving the port and gave 12 cycles      set and how held results delay the ones
+                         after any stall.                            behind them.
+   DR-22  documentation  With ``res_ready`` low a descriptor write   Interface 5.2 gives the 11 results held     bench ``test=descriptor``: a write and
+                         or MBIST start now completes with up to     below the slices.                           an MBIST start with 11 requests
+                         11 requests outstanding (9 before), and                                                 outstanding complete, with 12 they wait
+                         this was stated nowhere.                                                                until results are taken
+   DR-23  risk           The stage adds about 3,000 cells and 770    None; the cell counts are estimates.        top run 06 synthesis count and the
+                         flops clocked every cycle.                                                              peak workload's power and IR in its
+                                                                                                                 sign-off
+   DR-24  documentation  Flow comments and names still described     Comments in ``post_detail_place.tcl``       text
+                         the result registers as driving the port.   and ``config.mk``.
+   DR-25  documentation  The README's timing row mixed the design    The README gives run 06's figures.          text
+                         before and after the stage.
+   =====  =============  ==========================================  ==========================================  ==========================================
