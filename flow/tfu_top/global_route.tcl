@@ -10,8 +10,9 @@ load_design 4_cts.odb 4_cts.sdc
 
 # The clock tree and the repair after it add buffers of their own, so the
 # nets that would cross a slice are looked for again.
-source [file join [file dirname [info script]] slice_crossings.tcl]
+source [file join [file dirname [info script]] clock_crossings.tcl]
 move_off_crossings {SIGNAL CLOCK}
+move_off_clock_crossings
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -63,12 +64,14 @@ estimate_parasitics -global_routing
 
 # The regions were balanced at the tree on placement estimates. Here they
 # are measured on the global routes and corrected by their delay buffers
-# before detailed routing.
+# before detailed routing. A region moved to another tap may reach it
+# across a slice, so the crossings are looked for again.
 source [file join [file dirname [info script]] clock_regions.tcl]
 find_region_pins
 set ::taps [main_taps [[[ord::get_db_block] findBTerm clk] getNet]]
 report_regions "global route"
 correct_regions 3 {global_route -start_incremental} {
+  move_off_clock_crossings
   detailed_placement
   global_route -end_incremental -allow_congestion -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_regions.rpt
