@@ -344,6 +344,40 @@ long enough to cover the registers between them, and the fetch queues are
 empty. It then applies the new descriptor, or starts MBIST, raises
 ``invalidate`` for one cycle, and acknowledges the access.
 
+6.5 Floorplan
+-------------
+
+The top places the eight slices in two rows of four, either side of a
+horizontal spine that holds the load-return stages, the block return and
+the top's own logic. The die follows from the slice's outline, as given in
+the table below.
+
+.. table:: Floorplan of the top
+
+   ==================  ========================================  ============
+   dimension           rule                                      value
+   ==================  ========================================  ============
+   slice               LEF outline at 16 tag entries             102.2 x 203.6 um
+   edge strips         every side                                10 um
+   channels            between slice columns, origins on 0.432   9.88 um
+                       um so that slice pins stay on track
+   spine               512 load-return wires on M4 and M6,       60 um
+                       block return, broadcasts, two power
+                       bands
+   die width           2 x edge + 4 x slice + 3 x channel        457.8 um
+   die height          2 x edge + 2 x slice + spine              487.1 um
+   die area            at most 223,500 um2                       223,000 um2
+   ==================  ========================================  ============
+
+Pins are grouped by edge. The shader core's requests and results enter at
+the south edge, each lane under its slice column, with the clock, reset and
+handshakes at the centre. APB, the texture L1 and test are on the north
+edge, and the load-return bus crosses from west to east through the spine,
+each bit on a straight track to its two stage registers, which stand 100 um
+from the west and east edges. The result port's 770 registers are placed in
+the south edge strip, each port register above its ``res_data`` pin and its
+skid register beside it.
+
 7. Clocks, resets and modes
 ===========================
 
@@ -388,6 +422,57 @@ slices, and the other domain's synchroniser of the crossing reset.
    shift   both 10 ns           test_mode = 1
    mbist   943 ps and 5 ns      test_mode = 0, scan_en = 0, MBIST select on
    ======  ===================  ==============================================
+
+7.4 Clock distribution of the top
+---------------------------------
+
+Each slice carries its own tree, of about 255 ps at SS. The top keeps the
+slices' clock pins off its own tree and feeds them from a repeated trunk
+that runs from ``clk`` at the south edge centre up the middle channel to
+the spine and out along it, so that they are early by the slice's measured
+insertion delay. The top's registers are clocked by the tree builder,
+except for the groups in the table below, each of which gets a region root
+and a tree of its own. A region root is hung on the main tree net whose
+arrival leaves room for the region's own insertion, with delay buffers
+beside it for the rest. A region with no tree net within 160 um gets a
+repeated branch of its own from ``clk``.
+
+.. table:: Clock regions of the top
+
+   ===============================  ============================================  ==================
+   group                            reason                                        target
+   ===============================  ============================================  ==================
+   port registers, in squares of    port budgets count from the mean arrival,     mean arrival
+   60 um, and each clock gate       and the ports' skew limit is 47 ps
+   that feeds them
+   every register in the north      the tree builder reached the edge strips      mean arrival
+   and south edge strips            up to 150 ps after the mean
+   result lanes' registers and      the slices' ``result_valid`` reaches their    mean + 60 ps at SS,
+   pointers                         load enables through a condition across       + 34 ps at FF
+                                    the spine, and their outputs have 155 ps
+                                    to spare
+   ===============================  ============================================  ==================
+
+The tree is estimated on M4 and M5 (``flow/tfu_top/parasitics.tcl``), the
+layers to which the router holds it (M4 to M7), and every clock net that
+drives only buffers, gates and slice pins is routed at double spacing. The
+regions are balanced on placement estimates after the tree, and again on
+the global routes before detailed routing, by adding or taking away their
+delay buffers or moving them to an earlier tap, until each is within 12 ps
+of its target in the mean of SS and FF. Clock nets that would run across a
+slice, where no horizontal layer is free, get a buffer in the spine or edge
+strip. Run 06 gives the figures in the table below.
+
+.. table:: Region offsets of run 06 (worst, SS or FF)
+
+   ==============================  ============
+   stage                           worst offset
+   ==============================  ============
+   tree, placement estimate        43.9 ps
+   tree, corrected                 21.0 ps
+   global route                    46.0 ps
+   global route, corrected         21.8 ps
+   ==============================  ============
 
 8. MBIST
 ========
