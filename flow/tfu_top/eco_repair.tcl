@@ -1,0 +1,188 @@
+# ============================================================================
+# eco_repair.tcl : slew or hold repair on the routed top
+# ============================================================================
+
+source [file join [file dirname [info script]] eco_read.tcl]
+
+set block [ord::get_db_block]
+set repair $::env(ECO_REPAIR)
+
+proc count_hold_buffers {} {
+  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]
+}
+
+report_eco_slack before
+report_check_types -max_slew -max_capacitance -violators
+puts "ECO hold buffers before: [count_hold_buffers]"
+
+# Master and place of every cell
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The incremental route records the nets that the repair and the
+# legalisation touch, and routes only those.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+set start [clock seconds]
+if {$repair eq "slew"} {
+  repair_design -slew_margin 10 -cap_margin 10
+} else {
+  # The HB cells are delay buffers: HB4xp67 gives 36 to 45 ps at FF on a
+  # light load, against 15 to 19 ps for BUFx2, at 1.7 times the delay per
+  # area, so fewer cells mend a miss. The platform bars them with the other
+  # fractional drives (*xp*). Every other buffer is barred here, so that
+  # the repair takes them.
+  set_dont_use [get_lib_cells {BUF* HB*_75t_L HB*_75t_SL}]
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 20
+}
+puts "ECO $repair repair: [expr {[clock seconds] - $start}] s"
+
+report_eco_slack "after $repair"
+report_check_types -max_slew -max_capacitance -violators
+puts "ECO hold buffers after: [count_hold_buffers]"
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+# Cells that kept master and place are locked, so only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+
+# ============================================================================
+# Nets to route again
+# ============================================================================
+
+# Every net on a new, resized or moved cell loses its wires, and the route
+# step draws it again from its new guides.
+set masters {}
+set nets {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set now [list $master [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} {
+      continue
+    }
+    set kind [expr {[lindex [dict get $before $name] 0] eq $master ? "moved" : "resized"}]
+  } else {
+    set kind new
+  }
+  dict incr masters "$kind $master"
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets $net 1
+    }
+  }
+}
+dict for {kind count} $masters {
+  puts [format "ECO cells %-8s %-28s %5d" {*}$kind $count]
+}
+set on_cells [dict size $nets]
+
+# A held wire on M1 or M2 over a changed cell can cover every access point
+# of its pins, and the router, which keeps held wires, then leaves a short.
+# Such nets are routed again too. The cells are sorted into 5 um bins
+# first.
+set bin 5000
+set bins {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $corners
+    }
+  }
+}
+
+proc over_changed_cell {shape bins bin} {
+  for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
+    for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach corners [dict get $bins $x,$y] {
+        lassign $corners x_min y_min x_max y_max
+        if {[$shape xMin] < $x_max && [$shape xMax] > $x_min && [$shape yMin] < $y_max && [$shape yMax] > $y_min} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set iterator [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set piece    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets $net]} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  set found 0
+  while {!$found && [$iterator getNextPath $path]} {
+    while {!$found && [$iterator getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M1 M2}} {
+        set found [over_changed_cell $shape $bins $bin]
+      }
+    }
+  }
+  if {$found} {
+    dict set nets $net 1
+  }
+}
+puts "ECO nets to route: [dict size $nets], [expr {[dict size $nets] - $on_cells}] of them for wires over changed cells"
+
+dict for {net flag} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Access points for the new and moved pins. The route step reads them from
+# the database, since the router's own pin access fails once most nets are
+# held as special nets (see eco_route.tcl).
+pin_access
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
