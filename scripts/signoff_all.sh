@@ -9,7 +9,7 @@ logs=build/signoff_run
 jobs=${SIGNOFF_JOBS:-8}
 slice_results=build/flow_slice/results/asap7/tfu_slice/eco
 slice_views=build/flow_slice/views
-top_results=build/flow_top/results/asap7/tfu_top/base
+top_results=build/flow_top/results/asap7/tfu_top/eco
 
 passed=0
 failed=0
@@ -56,8 +56,10 @@ build_slice() {
     $slice_views/tfu_slice_{slow,fast,typical}.lib
 }
 
+# The top is judged after its repair stage, which builds the routed top
+# first.
 build_top() {
-  make top-final || return 1
+  make top-eco || return 1
   results $top_results/6_final.{gds,odb}
 }
 

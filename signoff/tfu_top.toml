@@ -6,10 +6,10 @@ include  = ["signoff/tfu_top.limits.toml", "signoff/tfu_top_bumps.toml"]
 design   = "designs/tfu_top.json"
 patience = 3
 
-# The flow variant whose layout is judged: base from make top-final, eco
-# from make top-eco (-D variant=eco)
+# The flow variant whose layout is judged: eco from make top-eco, the
+# repair after routing, or base from make top-final (-D variant=base)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow_top/results/asap7/tfu_top/base/1_2_yosys.v"

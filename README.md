@@ -70,7 +70,7 @@ levels. Other targets:
 | `make slice-abstract`  | slice to GDS, its ECO stage and its views for the top    |
 | `make top-place`       | top flow through detailed placement                      |
 | `make top-final`       | top flow to GDS                                          |
-| `make top-eco`         | slew and hold repair on the routed top, variant `eco` (not yet judged by `make signoff`) |
+| `make top-eco`         | slew and hold repair on the routed top, variant `eco`, which `make signoff` judges |
 | `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
 | `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`, with a manifest |
 | `make ir-maps`         | IR drop map of each rail of both levels from their sign-off runs, `runs/LEVEL_ir_NET.png` |
