@@ -112,15 +112,17 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_KEY_FINAL),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Repair after routing, variant 'eco', which sign-off judges. Each repair
-# is a session at one corner in one mode (eco_repair.tcl), on the
-# parasitics extracted after the last route. A route step (eco_route.tcl)
-# routes the nets that the repairs changed and holds every other wire, and
-# extracts the parasitics for the next step. Slew is repaired at SS and
-# routed first, since its long nets carry most of the wire delay, then hold
-# at FF in the functional mode and in shift. The reports read slack in both
-# modes at both corners on the result.
+# is a session in one mode (eco_repair.tcl), on the parasitics extracted
+# after the last route. A route step (eco_route.tcl) routes the nets that
+# the repairs changed, holds every other wire, and extracts the parasitics
+# for the next step. Slew is repaired at SS and routed first, since its
+# long nets carry most of the wire delay. Hold follows in the functional
+# mode and in shift, at FF with SS loaded for setup. A last round repairs
+# the slew that the hold cells and the new routes brought, and then the hold
+# that this costs. The reports read slack in both modes with one corner a
+# session, as sign-off does.
 TOP_ECO_CORES       := 6
-TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_RESULTS      = $(TOP_BUILD)/results/asap7/tfu_top/eco
 TOP_ECO_SCRIPTS      = $(addprefix $(TOP_HOOKS)/,eco_read.tcl eco_repair.tcl eco_route.tcl eco_report.tcl)
 TOP_KEY_ECO          = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SCRIPTS) \
@@ -128,10 +130,10 @@ TOP_KEY_ECO          = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_EC
 
 TOP_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) run
 
-# Repair $(4) at corner $(5) in mode $(6), from database $(1) with
+# Repair $(4) at corners $(5) in mode $(6), from database $(1) with
 # parasitics $(2) to database $(3)
 top_eco_repair = \
-  ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) ECO_REPAIR=$(4) ECO_CORNER=$(5) ECO_MODE=$(6) \
+  ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) ECO_REPAIR=$(4) ECO_CORNERS="$(5)" ECO_MODE=$(6) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)
 
@@ -142,7 +144,7 @@ top_eco_route = \
 
 # Slack of mode $(1) at corner $(2) on the result
 top_eco_report = \
-  ECO_INPUT=6_eco_2 ECO_PARASITICS=6_eco_2 ECO_MODE=$(1) ECO_CORNER=$(2) \
+  ECO_INPUT=6_eco_3 ECO_PARASITICS=6_eco_3 ECO_MODE=$(1) ECO_CORNERS=$(2) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report_$(1)_$(2)
 
 .PHONY: top-eco
@@ -158,10 +160,14 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
 	  $(call top_eco_repair,6_eco_0,6_eco_0,6_eco_1_slew,slew,slow,func) && \
 	  $(call top_eco_route,6_eco_1_slew,6_eco_1) && \
-	  $(call top_eco_repair,6_eco_1,6_eco_1,6_eco_2_func,hold,fast,func) && \
-	  $(call top_eco_repair,6_eco_2_func,6_eco_1,6_eco_2_shift,hold,fast,shift) && \
+	  $(call top_eco_repair,6_eco_1,6_eco_1,6_eco_2_func,hold,fast slow,func) && \
+	  $(call top_eco_repair,6_eco_2_func,6_eco_1,6_eco_2_shift,hold,fast slow,shift) && \
 	  $(call top_eco_route,6_eco_2_shift,6_eco_2) && \
-	  cp $(TOP_ECO_RESULTS)/6_eco_2.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	  $(call top_eco_repair,6_eco_2,6_eco_2,6_eco_3_slew,slew,slow,func) && \
+	  $(call top_eco_repair,6_eco_3_slew,6_eco_2,6_eco_3_func,hold,fast slow,func) && \
+	  $(call top_eco_repair,6_eco_3_func,6_eco_2,6_eco_3_shift,hold,fast slow,shift) && \
+	  $(call top_eco_route,6_eco_3_shift,6_eco_3) && \
+	  cp $(TOP_ECO_RESULTS)/6_eco_3.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(call top_eco_report,func,slow) && \
 	  $(call top_eco_report,shift,slow) && \
 	  $(call top_eco_report,func,fast) && \

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] eco_read.tcl]
 
 set block [ord::get_db_block]
-set repair $::env(ECO_REPAIR)
 
 proc count_hold_buffers {} {
   llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]
@@ -31,15 +30,21 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+set repair $::env(ECO_REPAIR)
 set start [clock seconds]
 if {$repair eq "slew"} {
   repair_design -slew_margin 10 -cap_margin 10
 } else {
+  # Hold is repaired with SS loaded beside FF, since the repair keeps setup
+  # only at the corners that it sees. At FF alone it put HB cells on
+  # register paths that were critical at SS, and setup there fell from
+  # -121.6 to -460.3 ps.
+  #
   # The HB cells are delay buffers: HB4xp67 gives 36 to 45 ps at FF on a
   # light load, against 15 to 19 ps for BUFx2, at 1.7 times the delay per
   # area, so fewer cells mend a miss. The platform bars them with the other
-  # fractional drives (*xp*). Every other buffer is barred here, so that
-  # the repair takes them.
+  # fractional drives (*xp*). Every other buffer is barred here, so that the
+  # repair takes them.
   set_dont_use [get_lib_cells {BUF* HB*_75t_L HB*_75t_SL}]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 20
