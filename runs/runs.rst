@@ -50,6 +50,7 @@ measure the figure.
    sign-off 4           tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
    top run 05           tfu_top    sign-off      -114.3      -11,900      -53.1      -         0      5,120.5
    top run 05 eco       tfu_top    sign-off      -121.5      -12,300      -32.4      -         0      -
+   top run 05 eco 2     tfu_top    sign-off      -119.4      -17,820      +5.0       -         -      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -89,3 +90,7 @@ break).
 Run ``top run 05 eco`` is the repair after routing of record 05
 (``make top-eco``), judged by an ``--only`` sign-off without drc; its DRC
 column counts router markers.
+
+Run ``top run 05 eco 2`` is the repair stage of record 05 section 10, which
+``make signoff`` now judges, read by ``signoff --only timing``. Its TNS is
+that of the register endpoints, and its DRC was not checked.

@@ -345,3 +345,156 @@ their steps ran. Its summary:
   (SLVT 17.0% slice, 11.2% top, 16.5% over all levels) and fails the IR
   sum: slice 0.27% plus top 16.53% for VDD (16.90% for VSS) against
   2.4% at the workload's power.
+
+10. Repair stage
+================
+
+``make top-eco`` is now the top's last build step, and ``make signoff``
+judges its variant ``eco``. It works on a copy of the routed top of this
+run in rounds. Each repair is an OpenROAD session in one mode, which
+reads that mode's SDC (``tfu_top_func.sdc`` or ``tfu_top_shift.sdc``)
+from the project's root as sign-off does, on the parasitics extracted
+after the last route. A route step then routes the changed nets alone and
+extracts the parasitics for the next round:
+
+.. table:: Rounds of the repair stage
+
+   =====  ===========================================  ==================================
+   round  repairs                                      route
+   =====  ===========================================  ==================================
+   1      slew at SS (func)                            516 nets
+   2      hold at FF with SS loaded, func, then shift  6,560 nets
+   3      slew at SS, then hold as in round 2          313 nets
+   =====  ===========================================  ==================================
+
+Four report sessions then read slack in both modes with one corner
+loaded, and the flow's final report writes the GDS.
+
+Parasitics and corners
+----------------------
+
+In a session with only FF loaded and the functional SDC, the routed top
+read the same hold as sign-off from each of three parasitic sources. With
+SS and FF loaded together, hold moved at both corners:
+
+.. table:: Worst hold on the routed top, mode func
+
+   ==================================================  =====================  =====================
+   session                                             FF                     SS
+   ==================================================  =====================  =====================
+   sign-off                                            -53.13 ps (796)        -41.88 ps (98)
+   FF alone, sign-off's SPEF                           -53.13 ps (796)        -
+   FF alone, the flow's ``6_final.spef``               -53.13 ps (796)        -
+   FF alone, extracted in the session (11 s)           -53.13 ps (796)        -
+   SS alone, the flow's SPEF                           -                      -41.9 ps (98)
+   SS and FF, the flow's SPEF                          -52.5 ps (789)         -46.1 ps (112)
+   ==================================================  =====================  =====================
+
+The route step extracts with the flow's rules and via resistances after
+it has written the database, since extraction drops the router's patches.
+
+A first trial repaired hold at FF alone (5 ps margin). Hold then read
+-6.5 ps at FF after routing, but the repair had put HB cells on register
+paths that are critical at SS, where it cannot see setup: setup at SS
+fell from -121.6 to -460.3 ps (``u_arbiter.pick_key`` to
+``u_address.line_offset``, five HB4 cells of 95 to 170 ps each). Hold is
+therefore repaired with SS loaded beside FF, and the margin is 10 ps to
+cover the 0.6 ps by which that session reads FF hold better and the
+changes of the rerouted nets.
+
+Hold cells
+----------
+
+The repair takes the HB delay cells (RVT), which the platform bars with
+the other fractional drives. HB4xp67 gives 36 to 45 ps at FF on a light
+load against 15 to 19 ps for BUFx2, at 1.7 times the delay per area.
+
+.. table:: Hold cells of the top
+
+   =======================================  ===============================================
+   database                                 hold cells
+   =======================================  ===============================================
+   routed top (tree and global route)       5,389 (``hold*``, all BUFx2 RVT)
+   repair after routing of section 8        4,387 BUFx2 added
+   repair stage                             2,238 HB cells added (2,234 HB4xp67, 4 HB1xp67)
+   =======================================  ===============================================
+
+Routing the changed nets alone
+------------------------------
+
+The router of section 8 drew every net again because it reroutes every
+net that it reads with wires. With guides on 50 changed nets alone it
+still swept every region of the top, at 10% of its first pass in 2 min
+52 s, slower than the first route. As special nets the other nets stay
+out of the router's work, but it reads no wires of a special net as an
+obstacle (the 50 nets routed the same with or without them) and deletes
+them, its pin access leaves their pins out and then crashes writing
+access points back, and their guides stop it (DRT-0053).
+
+The route step therefore copies each routed net's wires to special wires,
+which the router keeps as fixed shapes, marks the net special, and saves
+its own wires and guides. The router runs with ``-no_pin_access`` on the
+access points that ``pin_access`` wrote in the repair session. Afterwards
+every held net gets back its wires and guides. In a first trial two new
+nets shorted where a held M2 wire covered a new cell's pins, so a net
+with M1 or M2 wires over a new, resized or moved cell is routed again
+too. Every route step ended without violation:
+
+.. table:: Detailed routes of the repair stage, 6 threads
+
+   =====  ===========  ==========================  ==========  ==========
+   round  nets         of them over changed cells  iterations  route
+   =====  ===========  ==========================  ==========  ==========
+   1      516          101                         3           14.4 min
+   2      6,560        2,239                       4           26.7 min
+   3      313          145                         3           10.9 min
+   =====  ===========  ==========================  ==========  ==========
+
+Results
+-------
+
+The stage's rounds ran in three pieces on the same scripts (commits
+``bc5aaad`` to ``0b9ea6c``), and ``signoff run signoff/tfu_top.toml -D
+variant=eco --only timing -j 4`` then read, against section 6 and
+section 8:
+
+.. table:: Sign-off timing before and after the repair stage
+
+   ======================  ========================  ========================  ========================
+   item                    run 05 (section 6)        repair of section 8       repair stage
+   ======================  ========================  ========================  ========================
+   setup/func/SS           -114.3 ps (401, 11.9 ns)  -121.5 ps (402)           -119.4 ps (468, 17.8 ns)
+   output_setup/func/SS    -111.4 ps (105)           -110.1 ps (99)            -88.6 ps (61)
+   setup at TT and FF      pass                      pass                      pass (+59.2, +121.0 ps)
+   hold/func/FF            -53.1 ps (796)            -32.4 ps (257)            +5.0 ps
+   hold/shift/FF           -53.1 ps (830)            -33.2 ps (293)            +5.0 ps
+   hold at TT and SS       -47.2, -41.9 ps           -17.1, -6.8 ps            +14.2, +16.2 ps
+   removal/shift/FF        -5.7 ps                   -6.8 ps                   +36.1 ps
+   slew at SS              173 pins, 517.7 ps        21 pins, 463.5 ps         13 pins, 334.5 ps
+   port_skew/SS            144.5 ps                  141.0 ps                  141.9 ps
+   ======================  ========================  ========================  ========================
+
+Hold and removal pass in every mode at every corner. The MBIST mode reads
+as the functional one. After round 2 slew stood at 31 pins (worst
+427.1 ps at ``hold23641/A``, behind an HB4 cell with three loads), which
+round 3 took to 13 at the cost of 7 hold endpoints at FF (-10.0 ps) that
+its own hold repair then mended with 69 HB4 cells. The 13 pins that are
+left lie on long ``sample_data``, ``return_data`` and ``res_data`` nets and
+on placement buffers, and ``repair_design`` still reports them after its
+repair in round 3.
+
+The stage took 84 min on 6 threads: the three repair rounds 3.5, 8.9 and
+10.4 min, the route steps 15.1, 27.3 and 11.6 min, the reports 2.3 min
+and the final report with the GDS 4.6 min. Section 8 took 51 min for its
+detailed route alone, on 12 threads.
+
+Open
+----
+
+- Setup at SS lost 67 endpoints and 5.9 ns in all to the stage. The
+  repair with SS loaded keeps the worst path, not every endpoint.
+- Only the timing checks were run on the stage's layout. Routing, DRC,
+  LVS, antenna and IR were not, and the held wires' copies leave out the
+  router's patches, so a short against a patch would show only there.
+- ``make flat-timing``, ``make check-targets``, ``make handoff`` and
+  ``scripts/top_abstract.tcl`` still read the top's ``base`` results.
