@@ -133,7 +133,7 @@ TOP_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) run
 # Repair $(4) at corners $(5) in mode $(6), from database $(1) with
 # parasitics $(2) to database $(3)
 top_eco_repair = \
-  ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) ECO_REPAIR=$(4) ECO_CORNERS="$(5)" ECO_MODE=$(6) \
+  ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) ECO_REPAIR="$(4)" ECO_CORNERS="$(5)" ECO_MODE=$(6) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)
 
@@ -158,7 +158,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_0.spef && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
-	  $(call top_eco_repair,6_eco_0,6_eco_0,6_eco_1_slew,slew,slow,func) && \
+	  $(call top_eco_repair,6_eco_0,6_eco_0,6_eco_1_slew,slew setup,slow,func) && \
 	  $(call top_eco_route,6_eco_1_slew,6_eco_1) && \
 	  $(call top_eco_repair,6_eco_1,6_eco_1,6_eco_2_func,hold,fast slow,func) && \
 	  $(call top_eco_repair,6_eco_2_func,6_eco_1,6_eco_2_shift,hold,fast slow,shift) && \

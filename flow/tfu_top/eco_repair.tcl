@@ -32,9 +32,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
-if {$repair eq "slew"} {
+if {"slew" in $repair} {
   repair_design -slew_margin 10 -cap_margin 10
-} else {
+}
+if {"setup" in $repair} {
+  # Setup once, on the first extraction. The hold repair after the tree put
+  # a delay buffer on the shared res_ready net of run 06, whose endpoints
+  # then had 35 ps of hold to spare and missed setup by 78 ps at global
+  # route behind two weak placement buffers; sizing and buffer removal mend
+  # such paths, and the hold rounds after it restore any hold that they
+  # take.
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -max_iterations 3000
+}
+if {"hold" in $repair} {
   # Hold is repaired with SS loaded beside FF, since the repair keeps setup
   # only at the corners that it sees. At FF alone it put HB cells on
   # register paths that were critical at SS, and setup there fell from
