@@ -254,19 +254,19 @@ effect. A write to a read-only register completes without error or effect.
 
 .. table:: Register map
 
-   ===============  ======  =====  ===========  =============================================
-   address          name    type   reset        fields
-   ===============  ======  =====  ===========  =============================================
-   0x000            ID      RO     0x54465530   constant
-   0x004            CTRL    WO     0            bit 0 MBIST_START (write 1); reads 0
-   0x008            STATUS  RO     0            bit 0 MBIST_DONE, bit 1 MBIST_BUSY,
-                                                bit 2 MBIST_FAILED
-   0x00C            FAIL    RO     0            bit 4k+j: SRAM j of slice k failed
-   0x010            DROPPED RO     0            bits 15:0 dropped returns, saturating
-   0x100 + 8m       BASE m  RW     0            bits 31:4 BASE of map m, bits 3:0 read 0
-   0x104 + 8m       CONFIG  RW     0x00000002   bits 3:0 LOG2_SIZE, bit 4 TYPE,
-                    m                           bits 7:5 FORMAT
-   ===============  ======  =====  ===========  =============================================
+   ===============  =======  =====  ===========  =============================================
+   address          name     type   reset        fields
+   ===============  =======  =====  ===========  =============================================
+   0x000            ID       RO     0x54465530   constant
+   0x004            CTRL     WO     0            bit 0 MBIST_START (write 1); reads 0
+   0x008            STATUS   RO     0            bit 0 MBIST_DONE, bit 1 MBIST_BUSY,
+                                                 bit 2 MBIST_FAILED
+   0x00C            FAIL     RO     0            bit 4k+j: SRAM j of slice k failed
+   0x010            DROPPED  RO     0            bits 15:0 dropped returns, saturating
+   0x100 + 8m       BASE m   RW     0            bits 31:4 BASE of map m, bits 3:0 read 0
+   0x104 + 8m       CONFIG   RW     0x00000002   bits 3:0 LOG2_SIZE, bit 4 TYPE,
+                    m                            bits 7:5 FORMAT
+   ===============  =======  =====  ===========  =============================================
 
 LOG2_SIZE is stored clamped to 2 to 11 (4 to 2,048 texels). A FORMAT of 5 to 7
 is stored as 0. TYPE 0 is octahedral and 1 is dual-paraboloid. Bits that the

@@ -472,6 +472,7 @@ strip. Run 06 gives the figures in the table below.
    tree, corrected                 21.0 ps
    global route                    46.0 ps
    global route, corrected         21.8 ps
+   routed, flow's extraction       25.7 ps
    ==============================  ============
 
 8. MBIST

@@ -51,6 +51,10 @@ measure the figure.
    top run 05           tfu_top    sign-off      -114.3      -11,900      -53.1      -         0      5,120.5
    top run 05 eco       tfu_top    sign-off      -121.5      -12,300      -32.4      -         0      -
    top run 05 eco 2     tfu_top    sign-off      -119.4      -17,820      +5.0       -         -      -
+   top run 06           tfu_top    placement     -141.0      -8,344       -          -         -      -
+   top run 06           tfu_top    clock tree    -177.3      -            -1.9       -         -      -
+   top run 06           tfu_top    global route  -77.7       -9,982       -13.4      0         -      -
+   top run 06           tfu_top    sign-off      -66.6       -7,299       -46.7      -         0      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -94,3 +98,11 @@ column counts router markers.
 Run ``top run 05 eco 2`` is the repair stage of record 05 section 10, which
 ``make signoff`` now judges, read by ``signoff --only timing``. Its TNS is
 that of the register endpoints, and its DRC was not checked.
+
+Top run 06 (record 06) adds the result port stage, the grid in the
+channels, clock regions corrected on the global routes and the LVT tap.
+Its clock-tree WNS in the functional mode is that of a scan input into
+the first register of a chain, which the repair at global route then
+buffered. Its sign-off row is that of the base layout before the repair
+stage, with the TNS of the functional mode at SS; the DRC column counts
+router markers.

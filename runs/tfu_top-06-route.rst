@@ -1,0 +1,211 @@
+.. ===========================================================================
+.. tfu_top-06-route.rst : result port, channel grid, clock regions on routes
+.. ===========================================================================
+
+=====================================================================
+tfu_top run 06: result port, channel grid and clock regions on routes
+=====================================================================
+
+1. Run
+======
+
+Run 06 takes the top from synthesis again on the slice views of run 06 of
+the slice, with the changes that the causes of run 05 called for. It was
+built in a build folder of its own with ``make top-final`` on 4 threads up
+to global route and 12 in detailed routing. The slice was not rebuilt.
+
+.. table:: Changes against run 05
+
+   ======================  ===========================================================
+   class                   change
+   ======================  ===========================================================
+   result interface        result port stage at the south edge (skid buffer,
+                           ``res_ready`` registered), its 770 registers placed above
+                           their pins (``result_port_place.tcl``)
+   power grid              M6 pieces at the M7 pitch in every channel and edge
+                           strip, M5 straps every 2.7 um, M8 every 5.4 um, M9 pairs
+                           every 12.5 um (specification section 10)
+   clock layers            clock nets routed on M4 to M7 and estimated there, trunk
+                           and branch nets at double spacing
+   clock regions           every register of the north and south edge strips joins
+                           the regions, the south-west region gets a branch of its
+                           own, the reset synchronisers count as port registers, the
+                           result lanes are clocked 60 ps late at SS
+   global route            regions measured and corrected on the global routes,
+                           clock nets kept off runs across a slice
+   well taps               the top places the slice's LVT tap master
+   ======================  ===========================================================
+
+2. Synthesis and placement
+==========================
+
+The top synthesised to 23,962 cells outside the slices (Yosys's count
+with the kept result lanes, less the eight slice instances), 3,288 more
+than run 05's 20,674 by the same count, which is about the result port
+stage. Placement repeats run 05's
+(760,043 um of half-perimeter wire), since neither the grid nor the tap
+master moves a cell. At placement the functional mode reads -141.0 ps, on
+the APB register crossing paths that the tree's clocks then settle, and
+the result interface no longer fails:
+
+.. code-block:: text
+
+   res_data[45] (output)                 495.0  184.3  310.7 (MET)
+   res_valid (output)                    495.0  429.7   65.3 (MET)
+   u_result_port.res_data[99]$_DFFE_PP_/D  872.7  802.7   70.0 (MET)   from res_ready
+
+The static drop of the placed database with the new grid
+(``make top-ir-placed``, bump feed points, the cell power of run 05's
+sign-off, 24.85 mW for each slice) is 0.95% on VDD and 1.04% on VSS,
+against 3.76% and 3.74% for the same placement on run 05's grid. The tree
+and repair buffers are not placed yet, so the figure is low: run 05's
+routed cells on this grid read 1.51% and 1.55% (limit 1.9%).
+
+3. Clock tree
+=============
+
+66 regions hold 2,935 register clock pins: 52 regions of port and edge
+strip registers, 395 of them behind clock gates, and 14 late regions of
+the result lanes. The regions came within 21.0 ps of their targets on
+placement estimates after four rounds:
+
+.. code-block:: text
+
+   Regions (tree, placement estimate): worst offset 43.9 ps
+   Regions (tree, corrected): worst offset 21.0 ps
+   Port registers of core_clk: 2492, at most 22.4 / 24.4 ps off the mean of 685.1 / 381.2 ps (SS / FF)
+   Inserted 8042 hold buffers.
+
+Putting the edge strips' registers into regions took the 384 skid
+registers of the result port from 70 ps after the mean (up to 150 ps) to
+their target. Clocking the lanes late took the slices' ``result_valid``
+into the lanes' load enables from -54.7 ps to -7.9 ps after the tree.
+
+4. Global route
+===============
+
+The first global route of this run left three clock nets across slices
+(533 overflowing cells on M6): a leaf that the tree builder had clustered
+on both sides of a slice column, a delay buffer's net that joined the west
+and middle channels, and a region moved to a tap beyond a slice. Every
+pair of pins of a clock net is now checked, and a buffer is moved or a
+leaf split (``clock_crossings.tcl``). The next global route had no
+overflow. The regions read 46.0 ps off on the global routes and 21.8 ps
+after two rounds of correction:
+
+.. table:: Global route
+
+   ===============================  ===========  ===========
+   figure                           run 05       run 06
+   ===============================  ===========  ===========
+   overflow                         0            0
+   regions, worst offset            108.4 ps     21.8 ps
+   setup, func (ps)                 -86.1        -77.7
+   TNS, func (ps)                   -24,387      -9,982
+   hold (ps)                        -5.1         -13.4
+   ===============================  ===========  ===========
+
+At global route the functional mode fails on 212 endpoints, 210 of them
+``res_ready`` into the result port registers (-77.7 ps): a hold buffer
+that the repair after the tree put on the shared ``res_ready`` net
+(95 ps at SS) and two weak placement buffers of 90 ps each, where the
+same endpoints have 35 ps of hold to spare. The other two are return data
+into the slices (-27.8 ps). The hold of -13.4 ps follows the regions'
+corrections, which come after the hold repair.
+
+5. Detailed route
+=================
+
+Detailed routing took 1 h 34 min on 12 threads (run 05: 1 h 08 min) and
+ended with no violation. Its first pass left 15,216 violations after
+19.5 min (run 05: 10,485 after 13.4 min), and the second went at about a
+third of run 05's speed. The denser M5 straps double the via stacks from
+M2 to M5 in every row, and there are 8,042 hold buffers from the tree
+step, which are the likely causes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15216.   (pass 0)
+   [INFO DRT-0199]   Number of violations = 2461.    (pass 1)
+   [INFO DRT-0199]   Number of violations = 1409.    (pass 2)
+   [INFO DRT-0199]   Number of violations = 78.      (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.
+
+On the flow's extraction of the routed top the regions stay within
+25.7 ps of their targets, and no port register is more than 27.4 ps at SS
+or 20.0 ps at FF off the mean arrival (run 05: 144.5 ps at sign-off). The
+estimate at global route and the routed wires now agree within a few ps.
+
+6. Sign-off of the base layout
+==============================
+
+``signoff run signoff/tfu_top.toml -j 8 --record`` ran on the base layout
+(``-D variant=base`` before the repair stage became what the configuration
+judges), from a worktree without the specification's lock, so ``lock``
+reads N/A. The slice's sign-off was run again beside it on this commit's
+testbench. Items that changed against run 05:
+
+.. table:: Top sign-off, run 05 against run 06 (base layout)
+
+   =======================  ===================================  ===================================
+   item                     run 05                               run 06
+   =======================  ===================================  ===================================
+   output setup, SS         -111.4 ps (105 endpoints)            met
+   setup, SS                -114.3 ps, line_base to l1_req_addr  -66.6 ps, res_ready to the result
+                                                                 port (225 endpoints)
+   hold                     -53.1 ps at FF                       -46.7 ps at FF in shift, -28.6 ps
+                                                                 at SS in func
+   removal, shift           -5.7 ps at FF                        -13.8 ps at FF, -5.9 ps at TT
+   port register skew       144.5 ps at SS (limit 47.2 ps)       met
+   clock pin slew, TT       met                                  152.6 ps on 52 pins (limit 60 ps)
+   slew, SS                 173 pins, worst 517.7 ps             183 pins, worst 551.1 ps
+   IR drop, VDD / VSS       16.5% / 16.6% (limit 1.9%)           1.42% / 1.41%
+   LVS wells                2,984 n-wells without a tap          met
+   =======================  ===================================  ===================================
+
+The IR maps of this run are ``runs/tfu_top_ir_VDD.png`` and
+``runs/tfu_top_ir_VSS.png``. The worst drop stands in the spine beside the
+first load-return stage, at 75% of the limit; the channels and edge
+strips, which dropped 16.5% in run 05, are below 0.5%.
+
+The clock pin slew is new: the leaf that ``clock_crossings.tcl`` split
+drives its registers in the west channel from a buffer in the spine, 80 to
+90 um away. The removal miss is on the crossing reset's synchronisers,
+which are clocked 59 ps after the port budgets' reference register at FF
+while in shift mode ``presetn`` reaches their reset pins through one gate.
+
+7. Repair stage
+===============
+
+The repair stage after routing (``make top-eco``, scripts
+``flow/tfu_top/eco_*.tcl``) now repairs setup at SS beside slew on the
+first extraction, then hold at FF in func and in shift with SS loaded,
+routing only the changed nets after each step. On run 06 its setup repair
+took the functional mode from -66.6 ps (225 endpoints, as sign-off) to
++1.1 ps in 14 s on its own extraction. The stage was still routing when
+this record was written, and the repaired layout has not been signed off.
+
+8. Own checks
+=============
+
+Scan shift through every chain of the base netlists passed (4 slice
+chains, 37 top chains, longest 1,840 flops). ``make check-targets`` passes
+the floorplan, well tap, Vt and clock items, and fails the IR sum only
+because the slice's sign-off was still running. ``make flat-timing`` on
+the base layout and the slice's final netlist reads -142.6 ps of setup at
+SS in the functional mode, hold -7.7 ps and -0.7 ps through the slice pins;
+its other modes and corners were still running.
+
+9. Open
+=======
+
+- Sign-off of the repaired layout (variant ``eco``), which ``make signoff``
+  now judges.
+- Removal in shift: a delay cell on the synchronisers' reset net in the
+  repair stage.
+- Clock pin slew: a second buffer beside the registers of a split leaf in
+  ``clock_crossings.tcl``.
+- Hold after global route: the regions' corrections come after the hold
+  repair there, since a resizer run after their edits stopped with
+  EST-0104.
+- Detailed routing time: the M5 pitch of 2.7 um, or fewer hold buffers.

@@ -11,42 +11,43 @@ taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
-![routed slice](runs/tfu_slice_routed.png)
+![routed top, run 06: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
-The slice (16 tag entries) is routed, streamed, closed by a threshold-swap
-ECO and signed off: **SIGNOFF PASS** on all 27 checks of `tfu_slice`. The
-top is placed on the slice's views, clocked by its own trunk to the
-slices and by port register regions, routed with no router violation and
-streamed, and its whole sign-off was run on the build of `make signoff`
-(run 05). It fails on setup and output setup at SS (result and L1 request
-interfaces), hold at FF, slew, port register skew and IR drop in the
-channels; every item stands in `signoff/pending` with its figure and is
-explained in `runs/tfu_top-05-route.rst`, as is LVS wells (below).
-**DIKDIK-TFU is not signed off.** The runs behind
-every figure below are recorded in `runs/`.
-
-![routed top](runs/tfu_top_routed.png)
+**DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
+**SIGNOFF PASS** on all 27 checks of `tfu_slice` (run 06 of the slice,
+again on this commit's testbench). The top of run 06 is routed with no
+router violation, and its base layout passes output setup, port register
+skew, IR drop (1.42% against 1.9%) and LVS, which run 05 failed. It
+still fails setup at SS on `res_ready` (-66.6 ps), hold (-46.7 ps at FF),
+removal in shift (-13.8 ps), slew (183 pins) and clock pin slew (52 pins
+at TT), each listed in `signoff/pending` with its cause. The repair stage
+after routing, which `make signoff` now judges, was still running when
+this was written: its setup repair read +1.1 ps on its own extraction, and
+its layout has not been signed off. `runs/tfu_top-06-route.rst` records
+the run.
 
 ## Targets and results
 
 The requirements' targets are listed below against what has been measured,
-with the run that measured each.
+with the run that measured each. Run 06 of the top was built from the flow
+of commit `d653f5d`.
 
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
-| hit latency | at most 12 cycles | 11 alone, 12 sustained | testbench `test=misses` (alone), `test=workload` (sustained) |
+| hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup -114.3 ps, output setup -111.4 ps at SS | sign-off of `tfu_top`, `runs/tfu_top-05-route.rst` |
-| hold at FF | met | slice +1.1 ps; top -53.1 ps | as above |
-| static IR drop per rail at 1.25 x peak | 3% (slice share 0.5%) | slice 0.27% at the workload's power; top 16.5% (VDD) and 16.6% (VSS), in the channels between slice columns | sign-off of both levels, run 05 |
-| SLVT share | at most 35% of cells | slice 17.0%, top 11.2%, all levels 16.5% (routed) | `scripts/check_targets.py`, `make signoff` of run 05 |
+| | | top: setup -66.6 ps (`res_ready` into the result port), output setup met | sign-off of `tfu_top` run 06, base layout |
+| hold at FF | met | slice +1.1 ps; top -46.7 ps (shift), removal -13.8 ps (shift) | as above |
+| port register skew | at most 47.2 ps | top met (27.4 ps on the flow's extraction) | sign-off of `tfu_top` run 06 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.42% (VDD), 1.41% (VSS); slice 0.27% | sign-off of `tfu_top` run 06, `tfu_slice` run 06 |
+| SLVT share | at most 35% of cells | slice 17.0%, top 9.3%, all levels 16.2% | `make check-targets` on run 06 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um | 457.8 x 487.1 um die, outline 223,000 um2, 9.88 um channels | `runs/tfu_top-05-route.rst` |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on run 06 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the final netlists of both levels (78 passed) | `scripts/scan_shift.sh`, `make signoff` of run 05 |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (run 05) |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 20,674 synthesised, 33,308 routed (12,488 of them repair buffers) | sign-off of both levels, `runs/tfu_top-05-route.rst` |
+| scan | full scan | slice 4 chains, top 37 chains, every chain traced on the final netlists of both levels | `scripts/scan_shift.sh` on run 06 |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (run 06) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice`, `runs/tfu_top-06-route.rst` |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -116,14 +117,13 @@ called for. Later RTL changes need a reason from a report, a review or a
 failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
 26,000-cell estimate. Coverage runs in CI.
 
-`make signoff` builds both levels to GDS (the slice with its ECO stage),
-runs `signoff` on both and then the own scripts, and prints one line for
-each step. It ran once from a clean build folder (run 05, 4 h 40 min
-on 15 cores): both layouts built, the slice signed off, scan shift through
-every chain of both final netlists and the four-state check passed; the
-top's sign-off, flat timing (setup -146.1 ps at SS, hold -45.8 ps at FF,
--37.4 ps through the slice pins) and the IR sum (16.8% against 2.4%)
-failed. `runs/tfu_top-05-route.rst` gives its summary and the causes.
+`make signoff` builds both levels to GDS, each through its repair stage
+after routing (the top's is `make top-eco`), runs `signoff` on both and
+then the own scripts, and prints one line for each step. It last ran end
+to end from a clean build folder on run 05 (4 h 40 min on 15 cores). Run
+06 of the top was built stage by stage in a build folder of its own, with
+the tree and the global route run again after fixes; its detailed routing
+took 1 h 34 min on 12 threads.
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
@@ -133,14 +133,10 @@ or is not the one that its level's sign-off run judged. On the slice of
 run 06 and the top of run 05 (`TOP_VARIANT=base`) it wrote 30 files in
 1 min 48 s.
 
-LVS `wells` at the top failed on 2,984 n-wells inside the slices. The
-slices carry the LVT tap `TAPCELL_ASAP7_75t_L` and the top placed the RVT
-one, while the item takes as taps only the master that the top places. The
-top now places the LVT tap as well (`flow/tfu_top/config.mk`). The GDS of
-run 05, merged again with its taps swapped, passes all 7 items of `lvs`,
-and the row stays in `signoff/pending` until the next top build. The well
-tap item of `make check-targets` (`scripts/check_floorplan.tcl`) holds
-every standard cell of each level within 25 um, the platform's tap
-distance, of a tap in its row or a row beside it. It passes on both levels
-(worst 12.5 um) and fails on `tests/cases/bad_taps.tcl`, a placed top with
-814 taps taken out.
+LVS `wells` at the top failed on run 05 because the top placed the RVT tap
+master and the slices carry the LVT one, while the item takes as taps only
+the master that the top places. The top now places the LVT tap as well,
+and run 06 passes `lvs`. The well tap item of `make check-targets`
+(`scripts/check_floorplan.tcl`) holds every standard cell of each level
+within 25 um of a tap in its row or a row beside it; it passes on both
+levels (worst 12.5 um) and fails on `tests/cases/bad_taps.tcl`.
