@@ -182,19 +182,48 @@ The repair stage after routing (``make top-eco``, scripts
 first extraction, then hold at FF in func and in shift with SS loaded,
 routing only the changed nets after each step. On run 06 its setup repair
 took the functional mode from -66.6 ps (225 endpoints, as sign-off) to
-+1.1 ps in 14 s on its own extraction. The stage was still routing when
-this record was written, and the repaired layout has not been signed off.
++1.1 ps in 14 s on its own extraction. After the route of those changes
+it read -62.0 ps on 19 endpoints, and its hold repair in the functional
+mode then put delay cells back on the ``res_ready`` paths (hold +0.6 ps at
+FF, setup -62.0 ps on 221 endpoints at SS):
+
+.. code-block:: text
+
+   ECO before         func  slow setup   -66.6 ps (225)  hold   -28.6 ps (133)
+   ECO after slew setup func  slow setup     1.1 ps (0)  hold   -37.2 ps (136)
+   ECO before         func  slow setup   -62.0 ps (19)   hold   -22.6 ps (131)
+   ECO after hold     func  fast setup   188.3 ps (0)    hold     0.6 ps (0)
+   ECO after hold     func  slow setup   -62.0 ps (221)  hold    14.6 ps (0)
+
+``res_ready`` has a setup budget of 420 ps after the mean clock and a hold
+budget of none, and fans out along the whole south strip: the near port
+registers need a longer path for hold at FF than the far ones can have for
+setup at SS. A ``res_ready`` tree balanced to one delay for every register
+is the next change. The stage was still running when this record was
+written, and its layout has not been signed off.
 
 8. Own checks
 =============
 
-Scan shift through every chain of the base netlists passed (4 slice
-chains, 37 top chains, longest 1,840 flops). ``make check-targets`` passes
-the floorplan, well tap, Vt and clock items, and fails the IR sum only
-because the slice's sign-off was still running. ``make flat-timing`` on
-the base layout and the slice's final netlist reads -142.6 ps of setup at
-SS in the functional mode, hold -7.7 ps and -0.7 ps through the slice pins;
-its other modes and corners were still running.
+Scan shift traced every chain of the base netlists of both levels as
+listed (4 slice chains of 835 flops, 37 top chains, longest 1,840 flops);
+its shift simulation was still running. ``make check-targets`` passes the
+floorplan, well tap, Vt and clock items and fails the IR sum only because
+the slice's sign-off was running again at the time. ``make flat-timing``
+on the base layout and the slice's final netlist:
+
+.. code-block:: text
+
+   FAIL func  SS setup WNS   -142.6 ps TNS   -22018.5 ps, hold WNS    -7.7 ps TNS     -28.1 ps, boundary hold -0.7 ps
+   FAIL func  FF setup WNS    173.2 ps TNS        0.0 ps, hold WNS   -26.1 ps TNS   -1322.2 ps, boundary hold -10.2 ps
+   FAIL shift SS setup WNS    812.9 ps TNS        0.0 ps, hold WNS   -19.1 ps TNS    -158.4 ps, boundary hold -0.7 ps
+
+The worst flat setup path is the block return into slice 4,
+``u_return.return_data[113]`` to ``u_return_buffer.return_data_q[113]``
+(-142.6 ps), which the top's sign-off, on the slice's timing view, reads
+as -27.8 ps at global route: the slice's input budget for the return does
+not hold on this layout. Boundary hold is -10.2 ps at FF against the 30 ps
+margin of DR-7.
 
 9. Open
 =======
@@ -208,4 +237,7 @@ its other modes and corners were still running.
 - Hold after global route: the regions' corrections come after the hold
   repair there, since a resizer run after their edits stopped with
   EST-0104.
+- ``res_ready``: a tree balanced for both its setup and its hold budget.
+- Flat timing: the block return into the slices, and the boundary hold
+  margin of DR-7.
 - Detailed routing time: the M5 pitch of 2.7 um, or fewer hold buffers.

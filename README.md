@@ -22,8 +22,10 @@ still fails setup at SS on `res_ready` (-66.6 ps), hold (-46.7 ps at FF),
 removal in shift (-13.8 ps), slew (183 pins) and clock pin slew (52 pins
 at TT), each listed in `signoff/pending` with its cause. The repair stage
 after routing, which `make signoff` now judges, was still running when
-this was written: its setup repair read +1.1 ps on its own extraction, and
-its layout has not been signed off. `runs/tfu_top-06-route.rst` records
+this was written and its layout has not been signed off: its setup repair
+read +1.1 ps on its own extraction, but its hold repair then put delay
+cells back on the `res_ready` paths (-62.0 ps), whose setup and hold
+budgets need a balanced tree. `runs/tfu_top-06-route.rst` records
 the run.
 
 ## Targets and results
