@@ -163,6 +163,17 @@ testbench. Items that changed against run 05:
    LVS wells                2,984 n-wells without a tap          met
    =======================  ===================================  ===================================
 
+The slice's sign-off was being run again at the same time, and its folder
+was empty when the top's ``power`` and ``levels`` items ran. ``levels``
+therefore failed ("no run of its own has judged this GDS"), and the top's
+power (27.5 mW) counts only its own cells, since the slice's power comes
+from its own run. The IR figures of this run leave out the slices' current
+through the top's grid. The drop estimate with the slices at 24.85 mW each
+is 1.51% and 1.55% on run 05's routed cells with this grid (specification
+section 10.5), under the limit, but the sign-off must judge it again with
+the slice's report in place. The slice's run ended in SIGNOFF PASS (28
+checks) on this commit's testbench.
+
 The IR maps of this run are ``runs/tfu_top_ir_VDD.png`` and
 ``runs/tfu_top_ir_VSS.png``. The worst drop stands in the spine beside the
 first load-return stage, at 75% of the limit; the channels and edge

@@ -17,7 +17,8 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 **SIGNOFF PASS** on all 27 checks of `tfu_slice` (run 06 of the slice,
 again on this commit's testbench). The top of run 06 is routed with no
 router violation, and its base layout passes output setup, port register
-skew, IR drop (1.42% against 1.9%) and LVS, which run 05 failed. It
+skew, IR drop (1.42% against 1.9%, but without the slices' current) and
+LVS, which run 05 failed. It
 still fails setup at SS on `res_ready` (-66.6 ps), hold (-46.7 ps at FF),
 removal in shift (-13.8 ps), slew (183 pins) and clock pin slew (52 pins
 at TT), each listed in `signoff/pending` with its cause. The repair stage
@@ -42,7 +43,7 @@ of commit `d653f5d`.
 | | | top: setup -66.6 ps (`res_ready` into the result port), output setup met | sign-off of `tfu_top` run 06, base layout |
 | hold at FF | met | slice +1.1 ps; top -46.7 ps (shift), removal -13.8 ps (shift) | as above |
 | port register skew | at most 47.2 ps | top met (27.4 ps on the flow's extraction) | sign-off of `tfu_top` run 06 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.42% (VDD), 1.41% (VSS); slice 0.27% | sign-off of `tfu_top` run 06, `tfu_slice` run 06 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.42% (VDD), 1.41% (VSS) without the slices' current (estimate with it 1.51% and 1.55%); slice 0.27% | sign-off of `tfu_top` run 06, `tfu_slice` run 06, specification section 10.5 |
 | SLVT share | at most 35% of cells | slice 17.0%, top 9.3%, all levels 16.2% | `make check-targets` on run 06 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
 | top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on run 06 |
