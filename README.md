@@ -14,7 +14,7 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 ![routed top, run 06: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
 **DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
-**SIGNOFF PASS** on all 27 checks of `tfu_slice` (run 06 of the slice,
+**SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice,
 again on this commit's testbench). The top of run 06 is routed with no
 router violation, and its base layout passes output setup, port register
 skew, IR drop (1.42% against 1.9%, but without the slices' current) and
