@@ -115,17 +115,21 @@ top-final: top-route
 # is a session in one mode (eco_repair.tcl), on the parasitics extracted
 # after the last route. A route step (eco_route.tcl) routes the nets that
 # the repairs changed, holds every other wire, and extracts the parasitics
-# for the next step. Slew is repaired at SS and routed first, since its
-# long nets carry most of the wire delay. Hold follows in the functional
-# mode and in shift, at FF with SS loaded for setup. A last round repairs
-# the slew that the hold cells and the new routes brought, and then the hold
-# that this costs. The reports read slack in both modes with one corner a
-# session, as sign-off does.
-TOP_ECO_CORES       := 6
-TOP_ECO_HOLD_MARGIN := 10
-TOP_ECO_RESULTS      = $(TOP_BUILD)/results/asap7/tfu_top/eco
-TOP_ECO_SCRIPTS      = $(addprefix $(TOP_HOOKS)/,eco_read.tcl eco_repair.tcl eco_route.tcl eco_report.tcl)
-TOP_KEY_ECO          = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SCRIPTS) \
+# for the next step. A round repairs slew and setup at SS, then hold in the
+# functional mode and in shift at FF with SS loaded, with delay cells at
+# the failing pins (eco_hold.tcl), and routes. The first two rounds also
+# buffer clock leaves with slow edges (eco_clock.tcl). The reports read
+# slack in both modes with one corner a session, as sign-off does.
+TOP_ECO_CORES         := 6
+TOP_ECO_HOLD_MARGIN   := 10
+TOP_ECO_SETUP_MARGIN  := 10
+TOP_ECO_CLOCK_SLEW    := 75
+TOP_ECO_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_L
+TOP_ECO_RESULTS        = $(TOP_BUILD)/results/asap7/tfu_top/eco
+TOP_ECO_SCRIPTS        = $(addprefix $(TOP_HOOKS)/,eco_read.tcl eco_repair.tcl eco_hold.tcl eco_clock.tcl \
+  eco_route.tcl eco_report.tcl)
+TOP_KEY_ECO            = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_ECO_HOLD_MARGIN) \
+  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_BUFFER),$(TOP_ECO_SCRIPTS) \
   $(addprefix constraints/,tfu_top.sdc tfu_top_func.sdc tfu_top_shift.sdc))
 
 TOP_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) run
@@ -134,13 +138,21 @@ TOP_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) run
 # parasitics $(2) to database $(3)
 top_eco_repair = \
   ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) ECO_REPAIR="$(4)" ECO_CORNERS="$(5)" ECO_MODE=$(6) \
-  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)
 
 # Route from database $(1) to database and parasitics $(2)
 top_eco_route = \
   ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route
+
+# Round from database and parasitics $(1) to $(2), repairing $(3) first
+top_eco_round = \
+  $(call top_eco_repair,$(1),$(1),$(2)_setup,$(3),slow,func) && \
+  $(call top_eco_repair,$(2)_setup,$(1),$(2)_func,hold,fast slow,func) && \
+  $(call top_eco_repair,$(2)_func,$(1),$(2)_shift,hold,fast slow,shift) && \
+  $(call top_eco_route,$(2)_shift,$(2))
 
 # Slack of mode $(1) at corner $(2) on the result
 top_eco_report = \
@@ -158,15 +170,9 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_0.spef && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
-	  $(call top_eco_repair,6_eco_0,6_eco_0,6_eco_1_slew,slew setup,slow,func) && \
-	  $(call top_eco_route,6_eco_1_slew,6_eco_1) && \
-	  $(call top_eco_repair,6_eco_1,6_eco_1,6_eco_2_func,hold,fast slow,func) && \
-	  $(call top_eco_repair,6_eco_2_func,6_eco_1,6_eco_2_shift,hold,fast slow,shift) && \
-	  $(call top_eco_route,6_eco_2_shift,6_eco_2) && \
-	  $(call top_eco_repair,6_eco_2,6_eco_2,6_eco_3_slew,slew,slow,func) && \
-	  $(call top_eco_repair,6_eco_3_slew,6_eco_2,6_eco_3_func,hold,fast slow,func) && \
-	  $(call top_eco_repair,6_eco_3_func,6_eco_2,6_eco_3_shift,hold,fast slow,shift) && \
-	  $(call top_eco_route,6_eco_3_shift,6_eco_3) && \
+	  $(call top_eco_round,6_eco_0,6_eco_1,clock slew setup) && \
+	  $(call top_eco_round,6_eco_1,6_eco_2,clock slew setup) && \
+	  $(call top_eco_round,6_eco_2,6_eco_3,slew setup) && \
 	  cp $(TOP_ECO_RESULTS)/6_eco_3.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(call top_eco_report,func,slow) && \
 	  $(call top_eco_report,shift,slow) && \

@@ -1,8 +1,9 @@
 # ============================================================================
-# eco_repair.tcl : slew or hold repair on the routed top
+# eco_repair.tcl : slew, setup and hold repair on the routed top
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_read.tcl]
+source [file join [file dirname [info script]] eco_hold.tcl]
 
 set block [ord::get_db_block]
 
@@ -33,31 +34,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
 if {"slew" in $repair} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
+}
+if {"clock" in $repair} {
+  split_far_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
 }
 if {"setup" in $repair} {
-  # Setup once, on the first extraction. The hold repair after the tree put
-  # a delay buffer on the shared res_ready net of run 06, whose endpoints
-  # then had 35 ps of hold to spare and missed setup by 78 ps at global
-  # route behind two weak placement buffers; sizing and buffer removal mend
-  # such paths, and the hold rounds after it restore any hold that they
-  # take.
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -max_iterations 3000
+  # Sizing and buffer removal first mend the paths that the hold repair
+  # after the tree left behind weak placement buffers (res_ready into the
+  # result port on run 06). A margin keeps room for the routed wires of the
+  # cells that it adds.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -max_iterations 3000
 }
 if {"hold" in $repair} {
-  # Hold is repaired with SS loaded beside FF, since the repair keeps setup
-  # only at the corners that it sees. At FF alone it put HB cells on
-  # register paths that were critical at SS, and setup there fell from
-  # -121.6 to -460.3 ps.
-  #
-  # The HB cells are delay buffers: HB4xp67 gives 36 to 45 ps at FF on a
-  # light load, against 15 to 19 ps for BUFx2, at 1.7 times the delay per
-  # area, so fewer cells mend a miss. The platform bars them with the other
-  # fractional drives (*xp*). Every other buffer is barred here, so that the
-  # repair takes them.
-  set_dont_use [get_lib_cells {BUF* HB*_75t_L HB*_75t_SL}]
+  # Hold is judged with SS loaded beside FF, so that each delay cell keeps
+  # setup at SS. HB4xp67 gives 36 to 45 ps at FF on a light load, against
+  # 15 to 19 ps for BUFx2. The platform bars the HB cells with the other
+  # fractional drives (*xp*).
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 20
+  repair_hold_at_loads $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 6 hold_$::env(ECO_OUTPUT)
 }
 puts "ECO $repair repair: [expr {[clock seconds] - $start}] s"
 
