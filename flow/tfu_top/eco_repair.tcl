@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] eco_read.tcl]
 source [file join [file dirname [info script]] eco_hold.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 set block [ord::get_db_block]
 
