@@ -212,6 +212,7 @@ set ::env(FLAT_STAGE)         $stage
 set ::env(FLAT_TOP_NETLIST)   [file normalize $top_netlist]
 set ::env(FLAT_SLICE_NETLIST) [file normalize $slice_netlist]
 set limit [setting FLAT_TIMEOUT 1800]
+set boundary_margin 30.0
 
 foreach mode $modes {
   foreach corner $corners {
@@ -251,6 +252,13 @@ foreach mode $modes {
       fail $detail
     } else {
       pass $detail
+    }
+
+    # hold margin through the slice pins
+    if {![string is double -strict $boundary_hold]} {
+      fail "$mode $corner: no hold path through the slice pins, log in $log"
+    } elseif {$boundary_hold < $boundary_margin} {
+      fail [format "%-5s %-2s boundary hold %.1f ps, under the %.0f ps margin" $mode $corner $boundary_hold $boundary_margin]
     }
   }
 }
