@@ -117,8 +117,8 @@ top-final: top-route
 # the repairs changed, holds every other wire, and extracts the parasitics
 # for the next step. A round repairs slew and setup at SS, then hold in the
 # functional mode and in shift at FF with SS loaded, with delay cells at
-# the failing pins (eco_hold.tcl), and routes. The first two rounds also
-# buffer clock leaves with slow edges (eco_clock.tcl). The reports read
+# the failing pins (eco_hold.tcl), and routes. The first round also
+# buffers clock leaves with slow edges (eco_clock.tcl). The reports read
 # slack in both modes with one corner a session, as sign-off does.
 TOP_ECO_CORES         := 6
 TOP_ECO_HOLD_MARGIN   := 10
@@ -156,7 +156,7 @@ top_eco_round = \
 
 # Slack of mode $(1) at corner $(2) on the result
 top_eco_report = \
-  ECO_INPUT=6_eco_3 ECO_PARASITICS=6_eco_3 ECO_MODE=$(1) ECO_CORNERS=$(2) \
+  ECO_INPUT=6_eco_2 ECO_PARASITICS=6_eco_2 ECO_MODE=$(1) ECO_CORNERS=$(2) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report_$(1)_$(2)
 
 .PHONY: top-eco
@@ -171,9 +171,8 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
 	  $(call top_eco_round,6_eco_0,6_eco_1,clock slew setup) && \
-	  $(call top_eco_round,6_eco_1,6_eco_2,clock slew setup) && \
-	  $(call top_eco_round,6_eco_2,6_eco_3,slew setup) && \
-	  cp $(TOP_ECO_RESULTS)/6_eco_3.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	  $(call top_eco_round,6_eco_1,6_eco_2,slew setup) && \
+	  cp $(TOP_ECO_RESULTS)/6_eco_2.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(call top_eco_report,func,slow) && \
 	  $(call top_eco_report,shift,slow) && \
 	  $(call top_eco_report,func,fast) && \

@@ -32,6 +32,14 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Nets that a repair changes lose their extracted parasitics. Without a
+# source for new ones they read as bare pins: on run 06 a delay cell in
+# front of a pin 17 fF away then gained no hold, and the first round's new
+# buffers on the block return read 150 ps better than once routed. With the
+# placement estimate as source, only the changed nets are estimated and
+# the rest keep the extraction.
+est::set_parasitics_src placement
+
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
 if {"slew" in $repair} {
