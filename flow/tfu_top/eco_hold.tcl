@@ -66,6 +66,7 @@ proc repair_hold_at_loads {hold_margin setup_margin max_cells prefix} {
   set conflicts {}
   set ports {}
   set skipped {}
+  set failed {}
   set index 0
 
   foreach name [hold_endpoints $hold_margin $corners] {
@@ -92,6 +93,10 @@ proc repair_hold_at_loads {hold_margin setup_margin max_cells prefix} {
           -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
           -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
         set delay [pin_driver $iterm]
+        if {$delay eq "NULL" || ![string match ${prefix}_* [$delay getName]]} {
+          lappend failed $name
+          break
+        }
         if {[pin_slack $pin max $corners] >= $setup_margin && [pin_slack $pin min $corners] > $hold} {
           set kept 1
           incr inserted
@@ -107,9 +112,12 @@ proc repair_hold_at_loads {hold_margin setup_margin max_cells prefix} {
   }
 
   puts "ECO delay cells at loads: $inserted"
-  puts "ECO hold endpoints left for lack of setup: [llength $conflicts]"
+  puts "ECO hold endpoints left under the margin (no cell kept setup and gained hold): [llength $conflicts]"
   foreach line [lrange $conflicts 0 19] {
     puts "  $line"
+  }
+  if {[llength $failed]} {
+    puts "ECO delay cells not inserted: [llength $failed] [lrange $failed 0 9]"
   }
   if {[llength $skipped]} {
     puts "ECO hold misses on data pins in shift, left to the functional round: [llength $skipped] [lrange $skipped 0 9]"
