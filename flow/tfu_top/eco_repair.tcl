@@ -16,20 +16,27 @@ report_eco_slack before
 report_check_types -max_slew -max_capacitance -violators
 puts "ECO hold buffers before: [count_hold_buffers]"
 
-# Master and place of every cell
+# Master and place of every cell, and the pins of every net
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# The incremental route records the nets that the repair and the
-# legalisation touch, and routes only those.
 remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Nets that a repair changes lose their extracted parasitics. Without a
@@ -37,7 +44,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # front of a pin 17 fF away then gained no hold, and the first round's new
 # buffers on the block return read 150 ps better than once routed. With the
 # placement estimate as source, only the changed nets are estimated and
-# the rest keep the extraction.
+# the rest keep the extraction. The incremental global route starts only
+# after the repairs, since repair_timing stops with GRT-0703 when both are
+# active.
 est::set_parasitics_src placement
 
 set repair $::env(ECO_REPAIR)
@@ -93,18 +102,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-global_route -end_incremental -allow_congestion -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
-
 # ============================================================================
 # Nets to route again
 # ============================================================================
 
-# Every net on a new, resized or moved cell loses its wires, and the route
-# step draws it again from its new guides.
+# Every net whose pins changed (a buffer added or taken out), and every net
+# on a new, resized or moved cell, loses its wires, and the route step
+# draws it again from its new guides.
 set masters {}
 set nets {}
 set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}
+      && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set nets $net 1
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -130,6 +143,19 @@ dict for {kind count} $masters {
   puts [format "ECO cells %-8s %-28s %5d" {*}$kind $count]
 }
 set on_cells [dict size $nets]
+
+# Guides for those nets. The incremental route takes as changed only the
+# nets whose pins are connected while it runs, so each is connected again.
+global_route -start_incremental
+dict for {net flag} $nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 
 # A held wire on M1 or M2 over a changed cell can cover every access point
 # of its pins, and the router, which keeps held wires, then leaves a short.
