@@ -105,10 +105,12 @@ if {$corner eq "fast"} {
 set model $views/tfu_slice_${corner}_model.lib
 write_timing_model -library_name tfu_slice_$corner $model
 
-# The top must buffer its nets to hold the slice pins to 80 ps. There the
-# slice's first cells (mostly BUFx2 hold buffers) cost about 25 ps at SS over
-# an ideal edge, against about 80 ps at the 460 ps of run 06's return pins.
-set input_slew_limit 80
+# The input pins get the platform's 320 ps limit, so that the top's slew
+# check and repair see them at all; run 06 drove the far slices' return
+# pins with up to 1,099 ps. The cost of a slower edge inside the slice is
+# in the check tables above (about 25 ps at SS at 80 ps, about 80 ps at
+# 460 ps), so the limit need not be tighter.
+set input_slew_limit 320
 
 set input_names [dict create]
 foreach port $data_inputs {
