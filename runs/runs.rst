@@ -55,6 +55,10 @@ measure the figure.
    top run 06           tfu_top    clock tree    -177.3      -            -1.9       -         -      -
    top run 06           tfu_top    global route  -77.7       -9,982       -13.4      0         -      -
    top run 06           tfu_top    sign-off      -66.6       -7,299       -46.7      -         0      -
+   top run 06 eco 1     tfu_top    ECO           -212.4      -            +5.5       -         -      -
+   top run 06 eco 2     tfu_top    ECO           -147.8      -            -35.1      -         -      -
+   top run 06 eco 3     tfu_top    ECO           +5.5        -            +3.8       -         6      -
+   release bars         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -106,3 +110,13 @@ the first register of a chain, which the repair at global route then
 buffered. Its sign-off row is that of the base layout before the repair
 stage, with the TNS of the functional mode at SS; the DRC column counts
 router markers.
+
+Runs ``top run 06 eco 1`` to ``eco 3`` are the three attempts of the
+repair stage on run 06's base layout (record ``tfu_top-06-eco.rst``),
+read by the stage itself at SS in the functional mode (hold at FF for
+attempts 1 and 3, at SS for attempt 2).
+Attempt 1 is its routed result after three rounds, attempt 2 its first
+round once routed, and attempt 3 the estimate of its first round, whose
+detailed route still had 6 markers at its 60th iteration and did not end
+within the session. Run ``release bars`` is the slice of record 06
+judged with ``--release``.

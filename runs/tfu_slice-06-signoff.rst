@@ -122,7 +122,30 @@ tests.
    IR drop                             0.31% / 0.34%       0.27%
    ==================================  ==================  ==================
 
-6. Unchecked
+6. Release bars
+===============
+
+The slice's layout of this run was judged again with the release bars
+(``signoff run signoff/tfu_slice.toml --release -j 4``, on commit
+``c89b789``, 32 minutes): every check passed and nothing is open.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS tfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The view step has since changed (derated slew tables, earliest
+clock-to-output at FF), which rewrites the slice's timing views but not
+its layout; the next build makes them anew.
+
+7. Unchecked
 ============
 
 The ``u_sram_3`` clock hook still lands after its flops (221.0 ps against

@@ -206,12 +206,12 @@ FF, setup -62.0 ps on 221 endpoints at SS):
    ECO after hold     func  fast setup   188.3 ps (0)    hold     0.6 ps (0)
    ECO after hold     func  slow setup   -62.0 ps (221)  hold    14.6 ps (0)
 
-``res_ready`` has a setup budget of 420 ps after the mean clock and a hold
-budget of none, and fans out along the whole south strip: the near port
-registers need a longer path for hold at FF than the far ones can have for
-setup at SS. A ``res_ready`` tree balanced to one delay for every register
-is the next change. The stage was still running when this record was
-written, and its layout has not been signed off.
+This record first read that as a conflict between the setup and hold
+budgets of ``res_ready``. A count of every endpoint's window found none,
+and the cause is where the resizer puts its delay cells (at the driver of
+a shared net). The three attempts at the repair stage, and why none of
+their layouts has been signed off yet, are recorded in
+``tfu_top-06-eco.rst``.
 
 8. Own checks
 =============
@@ -240,15 +240,16 @@ margin of DR-7.
 =======
 
 - Sign-off of the repaired layout (variant ``eco``), which ``make signoff``
-  now judges.
-- Removal in shift: a delay cell on the synchronisers' reset net in the
-  repair stage.
-- Clock pin slew: a second buffer beside the registers of a split leaf in
-  ``clock_crossings.tcl``.
+  now judges (``tfu_top-06-eco.rst``).
+- Removal in shift: the repair stage now puts a delay cell in front of the
+  synchronisers' reset pins (+23.4 ps at FF, read before routing in
+  the second attempt).
+- Clock pin slew: the repair stage now buffers slow clock leaves by their
+  loads; ``clock_crossings.tcl`` itself is unchanged.
 - Hold after global route: the regions' corrections come after the hold
   repair there, since a resizer run after their edits stopped with
   EST-0104.
-- ``res_ready``: a tree balanced for both its setup and its hold budget.
 - Flat timing: the block return into the slices, and the boundary hold
-  margin of DR-7.
+  margin of DR-7; the cause is in the slice's timing view
+  (``tfu_top-06-eco.rst`` section 6).
 - Detailed routing time: the M5 pitch of 2.7 um, or fewer hold buffers.

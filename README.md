@@ -14,20 +14,26 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 ![routed top, run 06: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
 **DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
-**SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice,
-again on this commit's testbench). The top of run 06 is routed with no
-router violation, and its base layout passes output setup, port register
-skew, IR drop (1.42% against 1.9%, but without the slices' current) and
-LVS, which run 05 failed. It
-still fails setup at SS on `res_ready` (-66.6 ps), hold (-46.7 ps at FF),
-removal in shift (-13.8 ps), slew (183 pins) and clock pin slew (52 pins
-at TT), each listed in `signoff/pending` with its cause. The repair stage
-after routing, which `make signoff` now judges, was still running when
-this was written and its layout has not been signed off: its setup repair
-read +1.1 ps on its own extraction, but its hold repair then put delay
-cells back on the `res_ready` paths (-62.0 ps), whose setup and hold
-budgets need a balanced tree. `runs/tfu_top-06-route.rst` records
-the run.
+**SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice), and
+again with the release bars (`--release`, 29 checks). The top of run 06 is
+routed with no router violation, and its base layout passes output setup,
+port register skew, IR drop (1.42% against 1.9%, but without the slices'
+current) and LVS. It still fails setup at SS on `res_ready` (-66.6 ps),
+hold (-46.7 ps at FF), removal in shift (-13.8 ps), slew (183 pins) and
+clock pin slew (52 pins at TT), each listed in `signoff/pending` with its
+cause. The repair stage after routing (`make top-eco`), which
+`make signoff` judges, was tried three times on that layout and none of
+its layouts has been signed off: the resizer's hold repair cost 146 ps of
+setup once routed, delay cells at the failing pins were timed without the
+wires of the nets that they changed, and the third attempt, which
+estimates those nets, read setup +5.5 ps and hold +3.8 ps before routing
+but its detailed route had not converged (6 markers after 110 minutes)
+when the session ended. `runs/tfu_top-06-eco.rst` records the attempts.
+Flat timing of both levels fails on the block return into the slices
+(-142.6 ps): the slice's timing view was written at zero input slew and
+without derate. The view step now writes derated slew tables, with which
+the top alone reads within 3 ps of flat; the next build rewrites the
+views and rebuilds the top from synthesis.
 
 ## Targets and results
 
@@ -74,7 +80,7 @@ levels. Other targets:
 | `make slice-abstract`  | slice to GDS, its ECO stage and its views for the top    |
 | `make top-place`       | top flow through detailed placement                      |
 | `make top-final`       | top flow to GDS                                          |
-| `make top-eco`         | slew and hold repair on the routed top, variant `eco`, which `make signoff` judges |
+| `make top-eco`         | slew, setup and hold repair on the routed top, variant `eco`, which `make signoff` judges |
 | `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
 | `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`, with a manifest |
 | `make ir-maps`         | IR drop map of each rail of both levels from their sign-off runs, `runs/LEVEL_ir_NET.png` |
@@ -85,7 +91,7 @@ Each ends with `N passed, N failed` and fails on any missing input.
 | target | script | checks |
 |---|---|---|
 | `make scan-shift LEVEL=tfu_slice` or `tfu_top` | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of the level's netlist |
-| `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics |
+| `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics, and 30 ps of hold through the slice pins |
 | `make check-targets` | `scripts/check_targets.py` | floorplan, well taps, Vt mix, clock trees and the IR sum of both levels |
 | `make check-x` | `scripts/check_x.sh` | no control output unknown after reset (Icarus, four-state) |
 
@@ -126,7 +132,11 @@ then the own scripts, and prints one line for each step. It last ran end
 to end from a clean build folder on run 05 (4 h 40 min on 15 cores). Run
 06 of the top was built stage by stage in a build folder of its own, with
 the tree and the global route run again after fixes; its detailed routing
-took 1 h 34 min on 12 threads.
+took 1 h 34 min on 12 threads. Since commit `71994bf` the slice's view
+step writes new timing views, so `make signoff` on this commit rewrites
+the views and rebuilds the top from synthesis; the layouts and figures
+above are from the build before that change, and no build has been made
+on the new views yet.
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
