@@ -125,10 +125,9 @@ what covers each are listed below.
    DR-23  risk           The stage adds about 3,000 cells and 770    None; the cell counts are estimates.        top run 06 synthesis count and the
                          flops clocked every cycle.                                                              peak workload's power and IR in its
                                                                                                                  sign-off
-   DR-24  documentation  Flow comments and names still described     Open: the comments in                       text, open
-                         the result registers as driving the port.   ``post_detail_place.tcl`` and
-                                                                     ``config.mk`` are part of run 06's build
-                                                                     keys and change with the next build.
+   DR-24  documentation  Flow comments and names still described     The comments in ``post_detail_place.tcl``   text; lands with the rebuild that the
+                         the result registers as driving the port.   and ``config.mk`` name the result port      new slice views need
+                                                                     stage.
    DR-25  documentation  The README's timing row mixed the design    The README gives run 06's figures.          text
                          before and after the stage.
    =====  =============  ==========================================  ==========================================  ==========================================

@@ -48,8 +48,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = tfu_slice
 export SYNTH_HIERARCHICAL = 0
 
-# The result lanes are kept whole so that res_ready stays one select from
-# their registers. Flattened, ABC put it under four levels of the load cone.
+# The result lanes are kept whole so that the result port's
+# collected_ready stays one select from their registers. Flattened, ABC put
+# the ready under four levels of the load cone.
 # The slang frontend names each instance's module after its path.
 export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3 4 5 6 7,tfu_result_fifo$$tfu_top.u_result.g_lane[$(lane)].u_fifo)
 

@@ -8,8 +8,8 @@
 # buffers, so the slew limits are repaired again before legalising.
 # This session starts without the flow's dont-use list, and repair placed
 # x1p5 gates that the list excludes. The list is set again, with the larger
-# scan flops released so that the result registers can drive the wires
-# over the slice row to res_data.
+# scan flops released so that the result lanes can drive the wires over
+# the slice row to the result port at the south edge.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
