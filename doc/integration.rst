@@ -12,11 +12,12 @@ them. The chip sees the ports of ``tfu_top`` only. Their behaviour is given in
 *DIKDIK-TFU interface*, and the figures below give what the chip needs to
 place, clock, supply and test the block.
 
-The figures come from the build of ``make signoff`` named top run 05 (the
-top's base layout, before the repair after routing), from slice run 06 (the
-slice's ECO variant, which that build made again with the same figures), and
-from ``make handoff`` on those two databases. Each table names its run. The
-block is not signed off, and section 9 lists what is still open.
+The figures come from the sign-off of top run 06 on its base layout (the
+routed top before the repair stage after routing) and from slice run 06 (the
+slice's ECO variant). Where run 06 did not measure an item, the figure of top
+run 05, or of ``make handoff`` on top run 05 and slice run 06, is kept. Each
+table names its run. The block is not signed off, and section 9 lists what is
+still open.
 
 1. Block
 ========
@@ -28,17 +29,25 @@ The main figures of the block are listed below.
    =========================  ==========================================  ================
    item                       value                                       run
    =========================  ==========================================  ================
-   outline of tfu_top         457.8 x 487.1 um                            top run 05
+   outline of tfu_top         457.8 x 487.1 um                            top run 06
    outline of tfu_slice       102.2 x 203.6 um, placed R0 in the north    slice run 06
                               row and MX in the south row
-   routed signal layers       M2 to M7 (slices M2 to M6)                  top run 05
-   power-only layers          M8 and M9, carrying VDD and VSS             top run 05
-   placed cells               33,308 in the top and 41,620 in each slice  top run 05,
-                                                                          slice run 06
-   logic cells                19,502 in the top and 32,932 in each        top run 05,
-                              slice, 282,958 in all, and 32 SRAMs         slice run 06
+   routed signal layers       M2 to M7 (slices M2 to M6)                  top run 06
+   power-only layers          M8 and M9, carrying VDD and VSS             top run 06
+   placed cells               39,833 in the top and 41,620 in each        top run 06,
+                              slice, 372,793 in all                       slice run 06
+   logic cells                22,614 in the top and 32,932 in each        top run 06,
+                              slice, and 32 SRAMs                         slice run 06
    power, peak workload, TT   223.0 mW, of which 198.8 mW in the slices   top run 05
+   power of the top's cells   27.5 mW                                     top run 06
+   power of one slice         26.1 mW                                     slice run 06
    =========================  ==========================================  ================
+
+The total power is that of top run 05, which counted each slice at 24.85 mW
+from the slice's sign-off of that time. Top run 06 measured the top's own
+cells only, because the slice's report was absent when its power was read.
+The slice's sign-off on the present testbench reads 26.1 mW for the same
+slice layout.
 
 The pins are placed by interface, as below. Pins on the north and south
 edges are on M5, and the load-return bus alternates between M4 (even bits)
@@ -127,7 +136,10 @@ holds:
   recorded as input, so the SPEF would not belong to it
 
 On the slice of run 06 and the top of run 05 (``make handoff
-TOP_VARIANT=base``) it wrote 30 files in 1 min 48 s on two threads.
+TOP_VARIANT=base``) it wrote 30 files in 1 min 48 s on two threads, and it
+has not been run since. No layout of top run 06 has been through it, and the
+slice's views that it copied were written before the slice's view step
+changed (section 9).
 ``MANIFEST.csv`` gives for each file its size, sha256, the commit and whether
 the tree was dirty, the make target or sign-off run that made it with its
 verdict, and the final database that it comes from with the first 16 digits
@@ -172,29 +184,35 @@ side of a port are clocked at the same time on average. The top does the
 same for its slices, whose ``clk`` pins it feeds earlier than the spine
 registers by the slice's mean.
 
-The mean arrival from each clock pin is listed below at each corner, without
-derates or driving cell, beside the earliest and latest register (rise)
-that the Liberty view gives as its clock tree path.
+The mean arrival from each clock pin is listed below at each corner,
+beside the earliest and latest register. The top's figures are those of the
+sign-off of top run 06, read with the full SDC, and the three modes give the
+same figures. The slice's are those that its Liberty view gives as its clock
+tree path, without derates or driving cell.
 
 .. table:: Clock insertion (mean, and earliest to latest register)
 
    =========  ========  =======================  =======================  =======================  ===================
    level      clock     SS (ps)                  TT (ps)                  FF (ps)                  run
    =========  ========  =======================  =======================  =======================  ===================
-   tfu_top    core_clk  533.6 (383.7 to 646.0)   414.6 (310.4 to 519.2)   348.3 (269.3 to 449.1)   top run 05,
-                                                                                                   make handoff
-   tfu_top    apb_clk   170.4 (162.7 to 180.4)   132.3 (126.3 to 139.7)   110.5 (105.1 to 116.7)   top run 05,
-                                                                                                   make handoff
+   tfu_top    core_clk  596.1 (531.8 to 707.6)   453.5 (404.3 to 553.9)   374.1 (333.3 to 469.5)   top run 06,
+                                                                                                   sign-off
+   tfu_top    apb_clk   217.6 (214.5 to 223.4)   154.8 (151.8 to 161.2)   120.0 (117.1 to 126.7)   top run 06,
+                                                                                                   sign-off
    tfu_slice  core_clk  242.1 (186.7 to 335.2)   186.5 (143.3 to 262.5)   155.4 (119.0 to 221.6)   slice run 06,
                                                                                                    make
                                                                                                    slice-abstract
    =========  ========  =======================  =======================  =======================  ===================
 
-The sign-off of top run 05 reads the mean arrival of ``core_clk`` with the
-full SDC at 551.5 ps at SS, 426.5 ps at TT and 356.9 ps at FF, and the port
-registers spread 144.5 ps around it at SS (section 9). The ``tfu_top`` figures
-will change with the next top build, and the ``LEVEL_insertion.txt`` of each
-hand-off carries those of its own databases.
+No Liberty view of the top has been written from run 06, since ``make
+handoff`` has not been run on it. The view reads lower than the sign-off.
+On top run 05 the view of ``make handoff`` gave a mean of 533.6 ps at SS,
+414.6 ps at TT and 348.3 ps at FF for ``core_clk``, where the sign-off of
+the same layout read 551.5 ps, 426.5 ps and 356.9 ps. In top run 06 the port
+registers of ``core_clk`` lie within 21.2 ps of the mean at SS in ``func``,
+against a limit of 47.2 ps. The ``tfu_top`` figures will change
+with the next top build, and the ``LEVEL_insertion.txt`` of each hand-off
+carries those of its own databases.
 
 4. Port budgets
 ===============
@@ -250,7 +268,7 @@ checkerboard, as below. The sign-off's IR analysis feeds each bump along the
 M9 strap of its own net under its pad, every 2 um (``make top-bumps`` writes
 the feed points from the floorplan).
 
-.. table:: Bump plan of top run 05
+.. table:: Bump plan of top run 06
 
    ===============================  ==============================================
    item                             value
@@ -268,23 +286,29 @@ the feed points from the floorplan).
 5.2 Grid
 --------
 
-The top's grid is listed below by layer. The slices' own grids end in their
-M6 straps, which the top's M7 straps join.
+The grid of top run 06 is listed below by layer. The slices' own grids end
+in their M6 straps, which the top's M7 straps join.
 
-.. table:: Grid of tfu_top
+.. table:: Grid of tfu_top in top run 06
 
    ======  ==============================  ==============================================
    layer   straps                          purpose
    ======  ==============================  ==============================================
    M1, M2  0.018 um rails every 0.54 um    standard cell rows
-   M5      0.12 um pairs every 5.4 um      rows to the upper grid, at least one pair in
-                                           every 10 um channel
-   M6      one 0.544 um pair in each of    kept to narrow bands, so the 512 load-return
-           four bands                      wires keep the rest of M6 along the spine
-   M7      0.544 um every 10.8 um          over the whole block, joining the slices' M6
-   M8      1.6 um every 10.8 um            upper grid
-   M9      2.0 um, a VDD and a VSS strap   under each bump column, 6 um apart, so each
-           every 50 um                     bump lands on a strap of its own net
+   M5      0.12 um pairs every 2.7 um      rows to M6 in the spine, the channels and
+                                           the edge strips
+   M6      one 0.544 um pair in each of    2 um inside each spine edge and in the middle
+           four bands                      of the north and south edge strips, so the
+                                           512 load-return wires keep the rest of M6
+                                           along the spine
+   M6      0.288 um pairs every 10.8 um    one piece across each channel and the east
+                                           and west edge strips, joining M5 to M7
+   M7      0.544 um every 10.8 um          over the whole block, joining the slices' M6,
+                                           with one more strap in every 10.8 um over the
+                                           40 um of each slice next to the spine
+   M8      1.6 um pairs every 5.4 um       upper grid
+   M9      2.0 um pairs every 12.5 um,     every fourth pair under a bump column, so
+           the two straps 6 um apart       each bump lands on a strap of its own net
    ======  ==============================  ==============================================
 
 5.3 Static IR drop
@@ -297,23 +321,28 @@ the top and 0.5% for the slice. The measured drops are listed below.
 
 .. table:: Static IR drop at the peak workload's power
 
-   =========  ====  ================  =========  ===============================  ============
-   level      rail  drop              limit      worst place                      run
-   =========  ====  ================  =========  ===============================  ============
-   tfu_slice  VDD   1.9 mV, 0.265%    0.5%       ``clkbuf_2_3__f_clk_regs``       slice run 06
+   =========  ====  ================  =========  ======================================  ============
+   level      rail  drop              limit      worst place                             run
+   =========  ====  ================  =========  ======================================  ============
+   tfu_slice  VDD   1.88 mV, 0.269%   0.5%       ``clkbuf_2_3__f_clk_regs``              slice run 06
                                                  (50.9, 41.9 um)
-   tfu_slice  VSS   1.8 mV, 0.264%    0.5%       ``clkbuf_2_2__f_clk_regs``       slice run 06
+   tfu_slice  VSS   1.85 mV, 0.264%   0.5%       ``clkbuf_2_2__f_clk_regs``              slice run 06
                                                  (47.7, 66.4 um)
-   tfu_top    VDD   115.7 mV, 16.5%   1.9%       ``clkbuf_region_0_tap``          top run 05
-                                                 (230.4, 145.0 um)
-   tfu_top    VSS   116.4 mV, 16.6%   1.9%       ``clkbuf_1_0_0_clk``             top run 05
-                                                 (230.7, 145.3 um)
-   =========  ====  ================  =========  ===============================  ============
+   tfu_top    VDD   9.95 mV, 1.42%    1.9%       ``clkbuf_leaf_13_clkbuf_region_6_net``  top run 06
+                                                 (99.3, 255.7 um)
+   tfu_top    VSS   9.84 mV, 1.41%    1.9%       ``clkbuf_leaf_6_clkbuf_region_6_net``   top run 06
+                                                 (101.4, 246.2 um)
+   =========  ====  ================  =========  ======================================  ============
 
-The top misses its share in the channels between the slice columns and in
-the edge strips, which reach the upper grid only through M5. ``make
-ir-maps`` draws a map of each rail from the sign-off's per-pin voltages and
-prints the figures above.
+The top's figures of run 06 leave out the slices' current through the top's
+grid, because the slice's sign-off report was absent when the top's IR
+analysis ran. With the slices' current, *DIKDIK-TFU specification*, section
+10.5, estimates 1.51% on VDD and 1.55% on VSS for the routed cells of run 05
+on this grid, still under 1.9%. The sign-off has not yet judged the top with
+the slices' current. The worst drop of run 06 stands in the spine beside the
+first load-return stage, and the channels and edge strips, which dropped
+16.5% in run 05, stay below 0.5%. ``make ir-maps`` draws a map of each rail
+from the sign-off's per-pin voltages and prints the figures above.
 
 6. Resets
 =========
@@ -371,7 +400,7 @@ rules, which *DIKDIK-TFU interface*, sections 3.2 and 3.3, give in full:
 --------
 
 Every flop is a mux-D scan flop. The 37 chains of the block are listed below
-with their lengths in the layouts of top run 05 and slice run 06. Chains do
+with their lengths in the layouts of top run 06 and slice run 06. Chains do
 not mix clock domains, and a chain's output is the inverse of its last
 register where that register feeds it from an inverting output. The clock
 gates pass the clock while ``scan_en`` is 1.
@@ -383,16 +412,15 @@ gates pass the clock while ``scan_en`` is 1.
    ====================  =================================  ==========  ===========
    4k to 4k+3            chains 0 to 3 of slice k (k = 0    core_clk    835 to 836
                          to 7)
-   32 to 35              core-domain registers of the top   core_clk    1,646 to
-                                                                        1,648
+   32 to 35              core-domain registers of the top   core_clk    1,840
    36                    APB-domain registers of the top    apb_clk     79
    ====================  =================================  ==========  ===========
 
 Shift runs in mode ``shift`` with ``test_mode`` at 1 and both clocks at
-10 ns. The longest chain takes 1,648 shift cycles, 16.5 us. The flow writes
-each level's chain order to ``scan_chains.txt`` beside its results, and
-``make scan-shift`` shifted every chain of both final netlists in top run 05
-(78 passed).
+10 ns. The longest chain takes 1,840 shift cycles. The flow writes each
+level's chain order to ``scan_chains.txt`` beside its results, and ``make
+scan-shift`` shifted every chain of the netlists of top run 06 (base layout)
+and slice run 06 (78 passed, 0 failed).
 
 7.2 MBIST
 ---------
@@ -416,7 +444,7 @@ A March C- controller in the top tests all 32 SRAMs in parallel over APB, in
 ``req_ready`` stays 0 from the quiesce until the run ends. A start while a
 run is busy completes without effect. The testbench shows a pass and a
 planted fault on the final netlists of both levels, in the sign-off gate
-simulation of the build of top run 05.
+simulation of top run 06 (base layout).
 
 8. Load-return bus
 ==================
@@ -431,40 +459,79 @@ from the east edge, and the bus keeps 500 ps outside the block at each end
 ===============
 
 The block is not signed off. Each item below is open at sign-off or left
-out of it, with its figure and the run that measured it.
+out of it, with its figure and the run that measured it. The top's sign-off
+figures are those of the base layout of top run 06.
 
 .. table:: Open items
 
    ========================================  ==========================================  ==================
    item                                      figure                                      run
    ========================================  ==========================================  ==================
-   setup at SS (``func``)                    -114.3 ps, ``line_base`` to                 top run 05
-                                             ``l1_req_addr``, 401 endpoints
-   output setup at SS                        -111.4 ps on ``res_data``, 105 endpoints    top run 05
-   hold at FF                                -53.1 ps, ``req_data`` to the request       top run 05
-                                             registers, and -32.4 ps after the repair
-                                             after routing (variant ``eco``)
-   removal at FF (``shift``)                 -5.7 ps, ``presetn`` to the crossing reset  top run 05
-   slew at SS                                173 pins over 320 ps, worst 517.7 ps, and   top run 05
-                                             21 pins after the repair
-   port register skew                        144.5 ps at SS against 47.2 ps              top run 05
-   static IR drop                            16.5% (VDD) and 16.6% (VSS) against 1.9%    top run 05
+   setup at SS (``func``, ``mbist``)         -66.6 ps, ``res_ready`` to                  top run 06
+                                             ``u_result_port.res_data[99]``, 225 of
+                                             17,022 endpoints
+   hold                                      -46.7 ps at FF in ``shift`` (``scan_en``    top run 06
+                                             to ``u_return.return_slot[0]``, 449
+                                             endpoints) and -28.6 ps at SS in
+                                             ``func`` (``lrb_in[458]`` to the first
+                                             load-return stage, 133 endpoints)
+   removal (``shift``)                       -13.8 ps at FF and -5.9 ps at TT,           top run 06
+                                             ``presetn`` to the crossing reset's
+                                             synchronisers, 2 endpoints
+   slew at SS                                183 pins over 320 ps, worst 551.1 ps at     top run 06
+                                             ``place14838/A`` (50 pins at TT, 46 at FF)
+   clock pin slew at TT                      152.6 ps at ``u_address.line_base[26]``,    top run 06
+                                             52 of 7,451 clock pins over 60 ps
+   static IR drop with the slices' current   not judged by the sign-off, 1.42% (VDD)     top run 06
+                                             and 1.41% (VSS) without it, 1.51% and
+                                             1.55% estimated with it, against 1.9%
    IR drop of both levels added              16.80% (VDD) and 16.90% (VSS) against 2.4%  top run 05,
-                                                                                         slice run 06
-   flat timing of both levels                setup -146.1 ps at SS, hold -45.8 ps at     top run 05
-                                             FF, and -37.4 ps through the slice pins
-                                             against a margin of +30 ps
-   LVS wells                                 the sign-off counts the slices' wells       top run 05
-                                             against the top's taps alone, and the
-                                             well tap check of both levels passes
+                                             on the grid of run 05, not measured on      slice run 06
+                                             run 06
+   flat timing of both levels                setup -142.6 ps at SS on the block return   top run 06,
+                                             into slice 4 (``return_data[113]``), and    slice run 06
+                                             hold -10.2 ps at FF through the slice
+                                             pins against a margin of +30 ps
+   repair after routing                      tried three times on top run 06, and none   top run 06
+                                             of its layouts is signed off
    SRAM views                                ``fakeram7_64x256`` has a typical timing    all runs
                                              view only, carried with a 10% derate, and
                                              no layout, so figures that include it are
                                              estimates
-   repair after routing                      the ``eco`` variant is not yet judged by    top run 05
-                                             ``make signoff``
    ========================================  ==========================================  ==================
 
+Output setup, port register skew, the top's IR drop without the slices'
+current and the well taps of LVS, which top run 05 failed, pass in top run 06.
+
+Flat timing fails because of the slice's timing view, which holds its setup
+and hold checks as single values at zero input slew and without derate, and
+gives the latest clock-to-output only. The top's own sign-off therefore
+sees neither the slow edges that the top drives into the far slices nor the
+slice outputs that arrive earlier at FF. The step that writes the view has
+been rewritten to give each check as a derated table over data and clock
+slew and the fast view the earliest clock-to-output, but no build has been
+made on it. The slice's views of run 06, and the timing of top run 06 that
+rests on them, come from the former step. Flat hold inside the top (-26.1 ps
+at FF) is the top's own miss behind the clock leaf whose slew is listed
+above.
+
+The repair stage after routing (variant ``eco``) was tried three times on the
+base layout of top run 06, and each figure below is the stage's own read on
+its extraction, at SS in ``func`` unless noted. None of these layouts has
+been judged by the sign-off.
+
+.. table:: Repair stage after routing on top run 06
+
+   =========================  ==================  ==================  ===============================
+   attempt                    setup               hold                outcome
+   =========================  ==================  ==================  ===============================
+   resizer hold repair        -212.4 ps (191)     +5.5 ps at FF       routed in three rounds
+   delay cells at the pins    -147.8 ps (234)     -35.1 ps (11)       stopped after its first route
+   changed nets estimated     +5.5 ps, estimate   +3.8 ps at FF in    first detailed route did not
+                                                  shift, estimate     converge
+   =========================  ==================  ==================  ===============================
+
 The slice is signed off on its own, with setup +1.7 ps at SS and hold
-+1.1 ps at FF in every mode (slice run 06). The timing, IR and skew figures
-of ``tfu_top`` will change with the next top build.
++1.1 ps at FF in every mode (slice run 06). The timing, IR and clock figures
+of ``tfu_top`` will change with the next build, which writes the slice's
+views with the new step and builds the top again from synthesis.
