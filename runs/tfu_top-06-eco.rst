@@ -87,8 +87,8 @@ Its first round (commit ``cbfc327``) read, before and after routing:
    ECO detailed route: 3063 s
    ECO before         func  slow setup  -147.8 ps (234)  hold   -35.1 ps (11)
 
-Hold came out of the route close to what the step expected, but setup did
-not: the worst endpoints were the block return into slices 4 and 0
+After the route hold missed on 11 endpoints only (-35.1 ps at SS), but
+setup fell much further than the step had read: the worst endpoints were the block return into slices 4 and 0
 (``return_data[75]``, -147.8 ps), ``l1_req_addr`` and the first stage of
 the load-return bus. The session reads the extraction for every net and,
 with no parasitic source set, reads each net that a repair changes as
