@@ -527,8 +527,8 @@ been judged by the sign-off.
    =========================  ==================  ==================  ===============================
    resizer hold repair        -212.4 ps (191)     +5.5 ps at FF       routed in three rounds
    delay cells at the pins    -147.8 ps (234)     -35.1 ps (11)       stopped after its first route
-   changed nets estimated     +5.5 ps, estimate   +3.8 ps at FF in    first detailed route did not
-                                                  shift, estimate     converge
+   changed nets estimated     +5.5 ps, estimate   +3.8 ps at FF in    first route ended with 5 markers
+                                                  shift, estimate     and 2,244 nets unrouted
    =========================  ==================  ==================  ===============================
 
 The slice is signed off on its own, with setup +1.7 ps at SS and hold

@@ -57,7 +57,7 @@ measure the figure.
    top run 06           tfu_top    sign-off      -66.6       -7,299       -46.7      -         0      -
    top run 06 eco 1     tfu_top    ECO           -212.4      -            +5.5       -         -      -
    top run 06 eco 2     tfu_top    ECO           -147.8      -            -35.1      -         -      -
-   top run 06 eco 3     tfu_top    ECO           +5.5        -            +3.8       -         6      -
+   top run 06 eco 3     tfu_top    ECO           +5.5        -            +3.8       -         5      -
    release bars         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
@@ -117,6 +117,6 @@ read by the stage itself at SS in the functional mode (hold at FF for
 attempts 1 and 3, at SS for attempt 2).
 Attempt 1 is its routed result after three rounds, attempt 2 its first
 round once routed, and attempt 3 the estimate of its first round, whose
-detailed route still had 6 markers at its 60th iteration and did not end
-within the session. Run ``release bars`` is the slice of record 06
+detailed route ended with 5 markers and left 2,244 nets without guides
+unrouted. Run ``release bars`` is the slice of record 06
 judged with ``--release``.

@@ -110,17 +110,17 @@ tests.
 
 .. table:: Runs 03 and 06
 
-   ==================================  ==================  ==================
+   ==================================  ===================  ===================
    figure                              run 03 (32 entries)  run 06 (16 entries)
-   ==================================  ==================  ==================
-   verdict                             OPEN, 2 pending     PASS
-   die                                 104.8 x 209.0 um    102.2 x 203.6 um
-   setup slack at sign-off             +0.08 ps            +1.7 ps (after ECO)
-   hold slack at sign-off              +0.66 ps            +1.1 ps (after ECO)
-   M4 spacing markers                  2                   0
-   clock pins over 60 ps at TT         5                   0
-   IR drop                             0.31% / 0.34%       0.27%
-   ==================================  ==================  ==================
+   ==================================  ===================  ===================
+   verdict                             OPEN, 2 pending      PASS
+   die                                 104.8 x 209.0 um     102.2 x 203.6 um
+   setup slack at sign-off             +0.08 ps             +1.7 ps (after ECO)
+   hold slack at sign-off              +0.66 ps             +1.1 ps (after ECO)
+   M4 spacing markers                  2                    0
+   clock pins over 60 ps at TT         5                    0
+   IR drop                             0.31% / 0.34%        0.27%
+   ==================================  ===================  ===================
 
 6. Release bars
 ===============

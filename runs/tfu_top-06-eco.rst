@@ -136,12 +136,22 @@ nets estimated:
 The round added 330 buffers (222 of them BUFx16f on the block return and
 53 BUFx12f clock buffers on 23 leaves) and 1,914 delay cells, and gave
 7,542 nets to the route. Its detailed route did not converge: 8,301
-violations after the first pass, 4 to 16 from the 7th iteration on, 6 at
-the 60th, 110 minutes after the route began, each late iteration taking
-up to 12 minutes. The session had to land before the route and the second round
-could end, so this attempt has no routed figures and its layout was not
-signed off. The cause of the 6 markers is not known yet; the router's
-report is written at the end of the step.
+violations after the first pass, 4 to 16 from the 7th iteration on, and 5
+when it ended after all 64 iterations (2 h 13 min, the late iterations up
+to 20 minutes each). The route step's own check then stopped the stage:
+
+.. code-block:: text
+
+   ECO detailed route: 7984 s
+   Error: eco_route.tcl, 106 2244 nets are not routed: net27861 net27843 hold_6_eco_1_func_net_127862 ...
+
+Of the 7,530 nets that the repairs left without wires, 2,244 had no
+guides, so the router never drew them. Connecting a changed net's pin
+again after ``global_route -start_incremental`` did not hand every
+changed net to the incremental global route, new nets from the hold step
+among them. The stage has no routed figures, and its layout was not
+signed off. Next: guides for every net without wires, from a global route
+of those nets alone, checked before the detailed route starts.
 
 A second copy of the stage ran beside it with margins for the slice
 boundary applied during the repairs only: the platform's 320 ps slew limit
@@ -159,20 +169,22 @@ repository, since the view step now gives the top what they stood in for.
 
 .. table:: Attempts on run 06, functional mode at SS unless noted
 
-   =========================  ==================  ==================  ===========================
-   attempt                    setup, own read     hold, own read      outcome
-   =========================  ==================  ==================  ===========================
-   base layout (sign-off)     -66.6 ps (225)      -46.7 ps FF shift   SIGNOFF FAIL, 22 passed
-   1: resizer hold repair     -212.4 ps (191)     +5.5 ps FF          three rounds, routed
-   2: delay cells at pins     -147.8 ps (234)     -35.1 ps (11)       stopped after its first route
-   3: changed nets estimated  +5.5 ps estimate    +3.8 ps FF estimate first route did not converge
-   =========================  ==================  ==================  ===========================
+   =========================  ===================  ===================  ==============================
+   attempt                    setup, own read      hold, own read       outcome
+   =========================  ===================  ===================  ==============================
+   base layout (sign-off)     -66.6 ps (225)       -46.7 ps FF shift    SIGNOFF FAIL, 22 passed
+   1: resizer hold repair     -212.4 ps (191)      +5.5 ps FF           three rounds, routed
+   2: delay cells at pins     -147.8 ps (234)      -35.1 ps (11)        stopped after its first route
+   3: changed nets estimated  +5.5 ps, estimate    +3.8 ps FF,          first route: 5 markers, 2,244
+                                                   estimate             nets left unrouted
+   =========================  ===================  ===================  ==============================
 
 None of the repaired layouts has been signed off, so the sign-off rows in
-``signoff/pending`` still give the base layout's figures. The next step is
-the cause of the non-converging route (the markers' place and the cells
-next to them) and, with that, one round of this stage; the margins at the
-slice boundary belong in the slice's timing view instead (section 6).
+``signoff/pending`` still give the base layout's figures. The next steps
+are guides for every changed net, a look at the router's 5 remaining
+markers (their place and the cells beside them), and an end to the
+detailed route well before 64 iterations when markers stay. The margins at
+the slice boundary belong in the slice's timing view instead (section 6).
 
 6. Flat timing and the slice's timing view
 ==========================================
@@ -185,15 +197,15 @@ the global-route estimate). The path was taken apart in both sessions:
 
 .. table:: Flat against the top's view, worst return path, SS
 
-   ==============================================================  =========
-   part                                                            ps
-   ==============================================================  =========
-   top wires, global-route estimate to extraction (in both)        23.1
-   459 ps of slew at the slice pin, seen by the slice's first cell 78.6
-   0.95/1.05 derate on the data path inside the slice              8.6
-   derate on the capture clock inside, less clock slew at the pin  4.5
-   total, global route to flat                                     114.8
-   ==============================================================  =========
+   ===============================================================  =========
+   part                                                             ps
+   ===============================================================  =========
+   top wires, global-route estimate to extraction (in both)         23.1
+   459 ps of slew at the slice pin, seen by the slice's first cell  78.6
+   0.95/1.05 derate on the data path inside the slice               8.6
+   derate on the capture clock inside, less clock slew at the pin   4.5
+   total, global route to flat                                      114.8
+   ===============================================================  =========
 
 The slice's timing view holds its 518 setup and hold checks as single
 values, written at zero input slew and without derate, and its input

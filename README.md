@@ -26,9 +26,10 @@ cause. The repair stage after routing (`make top-eco`), which
 its layouts has been signed off: the resizer's hold repair cost 146 ps of
 setup once routed, delay cells at the failing pins were timed without the
 wires of the nets that they changed, and the third attempt, which
-estimates those nets, read setup +5.5 ps and hold +3.8 ps before routing
-but its detailed route had not converged (6 markers after 110 minutes)
-when the session ended. `runs/tfu_top-06-eco.rst` records the attempts.
+estimates those nets, read setup +5.5 ps and hold +3.8 ps before routing,
+but its detailed route ended with 5 markers after 2 h 13 min and left
+2,244 changed nets unrouted, since the incremental global route gave them
+no guides. `runs/tfu_top-06-eco.rst` records the attempts.
 Flat timing of both levels fails on the block return into the slices
 (-142.6 ps): the slice's timing view was written at zero input slew and
 without derate. The view step now writes derated slew tables, with which
