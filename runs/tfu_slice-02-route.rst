@@ -2,9 +2,9 @@
 .. tfu_slice-02-route.rst : global and detailed routing, runs grt-57e1d24f, route-48d5e40c
 .. ===========================================================================
 
-=======================================
+===========================================
 tfu_slice run 02: global and detailed route
-=======================================
+===========================================
 
 1. Run
 ======

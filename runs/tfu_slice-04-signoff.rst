@@ -55,25 +55,25 @@ The table below gives the main figures of the second run.
 
 .. table:: Sign-off figures of tfu_slice
 
-   ===============================  ==============
-   figure                           value
-   ===============================  ==============
-   setup slack (func and mbist, SS) 0.1 ps
-   hold slack (every mode, FF)      0.7 ps
-   clock latency (SS)               313.5 ps
-   clock skew                       50.8 ps
-   port register skew               26.7 ps
-   clock-pin slew at TT             68.4 ps
-   router markers                   2
-   DRC markers beyond stock blocks  0
-   placed cells                     44,211
-   cell area                        5,775.0 um2
-   static IR drop                   0.34 %
-   power                            24.8 mW
-   hit footprints per cycle         8.0
-   hit latency                      11 cycles
-   mutants caught                   96.7 %
-   ===============================  ==============
+   ================================  ==============
+   figure                            value
+   ================================  ==============
+   setup slack (func and mbist, SS)  0.1 ps
+   hold slack (every mode, FF)       0.7 ps
+   clock latency (SS)                313.5 ps
+   clock skew                        50.8 ps
+   port register skew                26.7 ps
+   clock-pin slew at TT              68.4 ps
+   router markers                    2
+   DRC markers beyond stock blocks   0
+   placed cells                      44,211
+   cell area                         5,775.0 um2
+   static IR drop                    0.34 %
+   power                             24.8 mW
+   hit footprints per cycle          8.0
+   hit latency                       11 cycles
+   mutants caught                    96.7 %
+   ================================  ==============
 
 4. Unchecked
 ============
