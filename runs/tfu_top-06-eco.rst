@@ -150,8 +150,21 @@ guides, so the router never drew them. Connecting a changed net's pin
 again after ``global_route -start_incremental`` did not hand every
 changed net to the incremental global route, new nets from the hold step
 among them. The stage has no routed figures, and its layout was not
-signed off. Next: guides for every net without wires, from a global route
-of those nets alone, checked before the detailed route starts.
+signed off.
+
+On that same database, the incremental global route with each unguided
+net connected again still left all 2,244 without guides, while a global
+route of the whole top with the flow's routing layers gave every net
+guides in 14 s. The repair step now ends with such a global route, and
+the route step stops before routing when any net has neither wires nor
+guides; run on the database above, it stopped at once:
+
+.. code-block:: text
+
+   ECO nets held: 35793 (7 s)
+   Error: eco_route.tcl, 73 2244 nets have neither wires nor guides: net27861 net27843 ...
+
+The stage has not yet been run end to end with these changes.
 
 A second copy of the stage ran beside it with margins for the slice
 boundary applied during the repairs only: the platform's 320 ps slew limit
@@ -181,9 +194,10 @@ repository, since the view step now gives the top what they stood in for.
 
 None of the repaired layouts has been signed off, so the sign-off rows in
 ``signoff/pending`` still give the base layout's figures. The next steps
-are guides for every changed net, a look at the router's 5 remaining
-markers (their place and the cells beside them), and an end to the
-detailed route well before 64 iterations when markers stay. The margins at
+are a run of the stage with guides for every changed net, a look at the
+router's 5 remaining markers (their place and the cells beside them), and
+an end to the detailed route well before 64 iterations when markers
+stay. The margins at
 the slice boundary belong in the slice's timing view instead (section 6).
 
 6. Flat timing and the slice's timing view

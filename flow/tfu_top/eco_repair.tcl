@@ -44,9 +44,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # front of a pin 17 fF away then gained no hold, and the first round's new
 # buffers on the block return read 150 ps better than once routed. With the
 # placement estimate as source, only the changed nets are estimated and
-# the rest keep the extraction. The incremental global route starts only
-# after the repairs, since repair_timing stops with GRT-0703 when both are
-# active.
+# the rest keep the extraction. The global route runs only after the
+# repairs, since repair_timing stops with GRT-0703 when an incremental
+# global route is active beside this source.
 est::set_parasitics_src placement
 
 set repair $::env(ECO_REPAIR)
@@ -144,17 +144,14 @@ dict for {kind count} $masters {
 }
 set on_cells [dict size $nets]
 
-# Guides for those nets. The incremental route takes as changed only the
-# nets whose pins are connected while it runs, so each is connected again.
-global_route -start_incremental
-dict for {net flag} $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -allow_congestion -resistance_aware \
+# Guides for those nets. An incremental global route left 2,244 of the
+# 7,530 changed nets of run 06 without guides, even with their pins
+# connected again while it ran, and the router then left them unrouted. A
+# global route of the whole top gives every net guides in about 15 s; the
+# route step holds the wires of every net that keeps them.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 
 # A held wire on M1 or M2 over a changed cell can cover every access point

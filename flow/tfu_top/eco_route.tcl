@@ -59,6 +59,19 @@ foreach net [$block getNets] {
 }
 puts "ECO nets held: [dict size $held] ([expr {[clock seconds] - $start}] s)"
 
+# A net with neither wires nor guides is never routed, and would only show
+# after the whole route.
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]"
+}
+
 # ============================================================================
 # Detailed route
 # ============================================================================
