@@ -29,7 +29,9 @@ wires of the nets that they changed, and the third attempt, which
 estimates those nets, read setup +5.5 ps and hold +3.8 ps before routing,
 but its detailed route ended with 5 markers after 2 h 13 min and left
 2,244 changed nets unrouted, since the incremental global route gave them
-no guides. `runs/tfu_top-06-eco.rst` records the attempts.
+no guides. The stage now gives guides by a global route of the whole top
+and checks them before routing; it has not been run end to end since.
+`runs/tfu_top-06-eco.rst` records the attempts.
 Flat timing of both levels fails on the block return into the slices
 (-142.6 ps): the slice's timing view was written at zero input slew and
 without derate. The view step now writes derated slew tables, with which
