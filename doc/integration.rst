@@ -116,8 +116,8 @@ data and clock slew with the slice's own derate in it, limits its inputs to
 320 ps, and in the fast corner gives the earliest clock-to-output, so that
 the top reads the slice boundary as flat timing does (section 9). The
 top's base SDC times the functional clocks with ``test_mode`` and
-``scan_en`` free, so the view holds arcs for every port. Each mode's SDC sources the level's base SDC from
-``constraints/``, and the base SDC sources ``/opt/signoff/sdc.tcl``, the
+``scan_en`` free, so the view holds arcs for every port. Each mode's SDC
+sources the level's base SDC from ``constraints/``, and the base SDC sources ``/opt/signoff/sdc.tcl``, the
 sign-off command's helper, for the mean clock arrival of section 3.2.
 Without that command, the same budgets follow from external delays against
 the clock with the level's insertion of section 3.2 added.
