@@ -109,18 +109,18 @@ out. The Liberty and SPEF files are named by corner: ``slow`` is SS (0.63 V,
 
 The kit has one extraction rule set, so the three SPEF files of a level hold
 the same parasitics. Every Liberty view is written in a session of its own
-corner, from the level's base SDC without its driving cell. The top's view
-is written without derates, so a chip applies its own. The slice's view, as
-the view step now writes it, holds each setup and hold check as a table over
-data and clock slew with the slice's own derate in it, limits its inputs to
-320 ps, and in the fast corner gives the earliest clock-to-output, so that
-the top reads the slice boundary as flat timing does (section 9). The
-top's base SDC times the functional clocks with ``test_mode`` and
-``scan_en`` free, so the view holds arcs for every port. Each mode's SDC
-sources the level's base SDC from ``constraints/``, and the base SDC sources ``/opt/signoff/sdc.tcl``, the
-sign-off command's helper, for the mean clock arrival of section 3.2.
-Without that command, the same budgets follow from external delays against
-the clock with the level's insertion of section 3.2 added.
+corner, from the level's base SDC without its driving cell. The top's view is
+written without derates, so a chip applies its own. The slice's view, as the
+view step now writes it, holds each setup and hold check as a table over data
+and clock slew with the slice's own derate in it, limits its inputs to 320 ps,
+and in the fast corner gives the earliest clock-to-output, so that the top
+reads the slice boundary as flat timing does (section 9). The top's base SDC
+times the functional clocks with ``test_mode`` and ``scan_en`` free, so the
+view holds arcs for every port. Each mode's SDC sources the level's base SDC
+from ``constraints/``, and the base SDC sources ``/opt/signoff/sdc.tcl``, the
+sign-off command's helper, for the mean clock arrival of section 3.2. Without
+that command, the same budgets follow from external delays against the clock
+with the level's insertion of section 3.2 added.
 
 2.2 Building the views
 ----------------------
