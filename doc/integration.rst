@@ -533,6 +533,7 @@ been judged by the sign-off.
    delay cells at the pins    -147.8 ps (234)     -35.1 ps (11)       stopped after its first route
    changed nets estimated     +5.5 ps, estimate   +3.8 ps at FF in    first route ended with 5 markers
                                                   shift, estimate     and 2,244 nets unrouted
+   same, with guides          -91.6 ps (62)       -97.4 ps at FF      routed again, 0 markers
    =========================  ==================  ==================  ===============================
 
 The slice is signed off on its own, with setup +1.7 ps at SS and hold

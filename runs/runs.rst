@@ -58,6 +58,7 @@ measure the figure.
    top run 06 eco 1     tfu_top    ECO           -212.4      -            +5.5       -         -      -
    top run 06 eco 2     tfu_top    ECO           -147.8      -            -35.1      -         -      -
    top run 06 eco 3     tfu_top    ECO           +5.5        -            +3.8       -         5      -
+   top run 06 eco 3b    tfu_top    ECO           -91.6       -            -97.4      -         0      -
    release bars         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
@@ -118,5 +119,6 @@ attempts 1 and 3, at SS for attempt 2).
 Attempt 1 is its routed result after three rounds, attempt 2 its first
 round once routed, and attempt 3 the estimate of its first round, whose
 detailed route ended with 5 markers and left 2,244 nets without guides
-unrouted. Run ``release bars`` is the slice of record 06
+unrouted; ``eco 3b`` is that round routed again by hand with guides from a
+global route of the whole top, read by the stage's reports. Run ``release bars`` is the slice of record 06
 judged with ``--release``.

@@ -164,7 +164,31 @@ guides; run on the database above, it stopped at once:
    ECO nets held: 35793 (7 s)
    Error: eco_route.tcl, 73 2244 nets have neither wires nor guides: net27861 net27843 ...
 
-The stage has not yet been run end to end with these changes.
+With those guides the same round was routed again by hand from its
+database (the whole-top global route, then ``eco_route.tcl`` on 12
+threads): 6,837 violations after the first pass and 0 after 1,418 s. The
+stage's reports on that extraction, one mode and corner a session:
+
+.. code-block:: text
+
+   ECO final          func  slow setup   -91.6 ps (62)   hold   -45.7 ps (13)
+   ECO final          func  fast setup   151.7 ps (0)    hold   -97.4 ps (160)
+   ECO final          shift slow setup   813.2 ps (0)    hold   -45.7 ps (25)
+   ECO final          shift fast setup   871.5 ps (0)    hold   -97.4 ps (194)
+
+The hold misses sit behind the clock leaves that the round buffered: the
+clock of ``u_address.line_base[16]`` now passes two of the new leaf
+buffers and then ``clkbuf_crossing_0``, which takes 108.0 ps at FF, so its
+registers are clocked about 100 ps later than the step had read, and
+``u_engine.g_map[*]`` launches through two more. The setup misses are the
+block return into slices 4 and 0 (``return_data[75]``, -91.6 ps), whose
+new BUFx16f stages read about 100 ps better on the placement estimate
+than once routed. Buffering clock leaves after routing moves clock
+arrivals by more than the hold margin, so the clock pin slew belongs in
+the tree step (``clock_crossings.tcl``) of the next build, and setup
+repair on long nets after routing needs a better estimate than placement
+gives. The stage as committed (two rounds) has not been run end to end
+with these changes.
 
 A second copy of the stage ran beside it with margins for the slice
 boundary applied during the repairs only: the platform's 320 ps slew limit
@@ -190,14 +214,15 @@ repository, since the view step now gives the top what they stood in for.
    2: delay cells at pins     -147.8 ps (234)      -35.1 ps (11)        stopped after its first route
    3: changed nets estimated  +5.5 ps, estimate    +3.8 ps FF,          first route: 5 markers, 2,244
                                                    estimate             nets left unrouted
+   3, guides from a global    -91.6 ps (62)        -97.4 ps FF (160)    routed by hand, 0 markers in
+   route of the whole top                                               24 min on 12 threads
    =========================  ===================  ===================  ==============================
 
 None of the repaired layouts has been signed off, so the sign-off rows in
 ``signoff/pending`` still give the base layout's figures. The next steps
-are a run of the stage with guides for every changed net, a look at the
-router's 5 remaining markers (their place and the cells beside them), and
-an end to the detailed route well before 64 iterations when markers
-stay. The margins at
+are the clock pin slew in the tree step instead of the repair stage, a
+setup estimate for long changed nets that holds once routed, and an end to
+the detailed route well before 64 iterations when markers stay. The margins at
 the slice boundary belong in the slice's timing view instead (section 6).
 
 6. Flat timing and the slice's timing view

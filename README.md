@@ -30,8 +30,12 @@ estimates those nets, read setup +5.5 ps and hold +3.8 ps before routing,
 but its detailed route ended with 5 markers after 2 h 13 min and left
 2,244 changed nets unrouted, since the incremental global route gave them
 no guides. The stage now gives guides by a global route of the whole top
-and checks them before routing; it has not been run end to end since.
-`runs/tfu_top-06-eco.rst` records the attempts.
+and checks them before routing; that round, routed again so, had no
+router marker after 24 min but read setup -91.6 ps and hold -97.4 ps at FF,
+because the clock leaves that it buffered are clocked about 100 ps later
+once routed and its buffers on the block return read better on the
+placement estimate than routed. `runs/tfu_top-06-eco.rst` records the
+attempts.
 Flat timing of both levels fails on the block return into the slices
 (-142.6 ps): the slice's timing view was written at zero input slew and
 without derate. The view step now writes derated slew tables, with which
