@@ -38,7 +38,7 @@ proc split_clock_net {net box driver_x} {
     }
   }
   if {![llength $far]} {
-    return 0
+    return ""
   }
   set x [expr {$sum_x / [llength $far]}]
   set y [expr {$sum_y / [llength $far]}]
@@ -52,6 +52,72 @@ proc split_clock_net {net box driver_x} {
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $output
+}
+
+# A buffer that was split off or moved out of a slice row drives its
+# registers from the spine or the edge strip, 80 to 90 um away on run 06
+# (152.6 ps of slew at TT on 52 clock pins, limit 60). When the centroid of
+# its registers lies more than 40 um from it, a second buffer at that
+# centroid drives them, and the first drives only the second. A net whose
+# loads are all buffers is left alone, so a second call adds nothing.
+proc buffer_far_loads {net boxes} {
+  set block  [ord::get_db_block]
+  set units  [$block getDbUnitsPerMicron]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      incr registers
+    }
+    lassign [cell_centre $inst] x y
+    lappend loads $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$registers} {
+    return 0
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  lassign [cell_centre [$driver getInst]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= 40 * $units} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      puts "Clock net [$net getName]: centroid of its loads inside a slice, no second buffer"
+      return 0
+    }
+  }
+  set index 0
+  while {[$block findInst clkbuf_far_$index] ne "NULL"} {
+    incr index
+  }
+  set name   clkbuf_far_$index
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
@@ -79,6 +145,7 @@ proc move_off_clock_crossings {} {
   set moved 0
   set split 0
   set left  0
+  set far_nets {}
   for {set pass 0} {$pass < 3} {incr pass} {
     set found 0
     foreach net [$block getNets] {
@@ -122,8 +189,10 @@ proc move_off_clock_crossings {} {
         }
       }
       if {$buffer eq ""} {
-        if {[split_clock_net $net $box [lindex [cell_centre [$driver getInst]] 0]]} {
+        set output [split_clock_net $net $box [lindex [cell_centre [$driver getInst]] 0]]
+        if {$output ne ""} {
           incr split
+          lappend far_nets $output
         } elseif {$pass == 2} {
           incr left
         }
@@ -134,10 +203,16 @@ proc move_off_clock_crossings {} {
       set y [expr {$y - $y_min < $y_max - $y ? $y_min - $margin : $y_max + $margin}]
       $buffer setLocation $x $y
       incr moved
+      lappend far_nets [[$buffer findITerm Y] getNet]
     }
     if {!$found} {
       break
     }
   }
-  puts "Clock buffers moved off slice crossings: $moved, clock nets split: $split, crossings left: $left"
+  set second 0
+  foreach net [lsort -unique $far_nets] {
+    incr second [buffer_far_loads $net $boxes]
+  }
+  puts "Clock buffers moved off slice crossings: $moved, clock nets split: $split, crossings left: $left,\
+    second buffers by far loads: $second"
 }

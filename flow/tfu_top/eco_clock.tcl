@@ -2,11 +2,13 @@
 # eco_clock.tcl : buffers for clock leaves with slow edges
 # ============================================================================
 
-# A leaf that clock_crossings.tcl moved off a slice keeps its driver in the
-# spine and reaches its registers over 80 to 150 um of wire, with a few
-# repair buffers on the way (152.6 ps of slew at TT on run 06, limit 60).
-# Each such net gets a buffer at the centroid of its loads and repeaters
-# back towards its driver, one at most every 50 um.
+# On run 06 a leaf that clock_crossings.tcl moved off a slice kept its
+# driver in the spine and reached its registers over 80 to 150 um of wire,
+# with a few repair buffers on the way (152.6 ps of slew at TT, limit 60).
+# The tree step now puts a second buffer by such registers; this repair
+# stays for any clock net still above the limit once routed. Each such net
+# gets a buffer at the centroid of its loads and repeaters back towards
+# its driver, one at most every 50 um.
 
 proc leaf_slew {net} {
   set worst 0

@@ -61,8 +61,12 @@ if {"setup" in $repair} {
   # Sizing and buffer removal first mend the paths that the hold repair
   # after the tree left behind weak placement buffers (res_ready into the
   # result port on run 06). A margin keeps room for the routed wires of the
-  # cells that it adds.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -max_iterations 3000
+  # cells that it changes. No buffer is added: the buffers that this repair
+  # put on the block return of run 06 read about 100 ps better on the
+  # placement estimate than once routed (setup -91.6 ps at SS into slices 4
+  # and 0), while a resized cell keeps the extracted wires of its nets.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
+    -skip_buffering -max_iterations 3000
 }
 if {"hold" in $repair} {
   # Hold is judged with SS loaded beside FF, so that each delay cell keeps
