@@ -32,13 +32,11 @@ report_worst_slack -min -digits 1
 # Repair
 # ============================================================================
 
-# Slew and capacitance first, then hold with test_mode free, as after the
-# clock tree, then the port register regions. A resizer run after the
-# regions' own edits stopped with EST-0104. The resizer keeps the
-# global routes of the nets that it changes, so the incremental route after
-# it only follows the legalisation. Setup is not repaired here:
-# a setup repair on global-route parasitics made no progress in 20 minutes
-# on run 05.
+# Slew and capacitance first, then setup in the functional mode, then hold
+# with test_mode free, as after the clock tree, then the port register
+# regions, then setup once more. The resizer keeps the global routes of the
+# nets that it changes, so the incremental route after it only follows the
+# legalisation.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -46,6 +44,35 @@ detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# The block return into the far slices read -124.7 ps at SS on run 07's
+# global routes (-84.3 ps on the placement estimate after the tree), once
+# the slice's view held its input slew and derate: the placement estimate
+# had hidden the long nets' resistance. Repairing the worst endpoint at a
+# time (-repair_tns 0) met it on that database in 15 s; on run 05 a repair
+# of every endpoint (-repair_tns 100) made no progress in 20 minutes. The
+# margin keeps room for the routed wires.
+set functional_cases [list [get_ports {test_mode scan_en}] 0 [get_pins {u_mbist.bist_active$_*/QN}] 1]
+proc repair_setup_functional {margin report} {
+  foreach {pins value} $::functional_cases {
+    set_case_analysis $value $pins
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $margin -repair_tns 0 -skip_gate_cloning -max_iterations 3000
+  detailed_placement
+  global_route -end_incremental -allow_congestion -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/$report
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  foreach {pins value} $::functional_cases {
+    unset_case_analysis $pins
+  }
+}
+repair_setup_functional 20 congestion_post_repair_setup.rpt
 
 # ============================================================================
 # Hold
@@ -79,10 +106,13 @@ correct_regions 3 {global_route -start_incremental} {
 }
 report_regions "global route, corrected"
 
+# The regions' delay buffers move the port registers' clocks, so setup is
+# repaired once more, with a smaller margin, since the hold repair has run.
+repair_setup_functional 10 congestion_post_regions_setup.rpt
+
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set functional_cases [list [get_ports {test_mode scan_en}] 0 [get_pins {u_mbist.bist_active$_*/QN}] 1]
 foreach {pins value} $functional_cases {
   set_case_analysis $value $pins
 }
