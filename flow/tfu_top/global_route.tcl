@@ -34,8 +34,10 @@ report_worst_slack -min -digits 1
 
 # Slew and capacitance first, then setup in the functional mode, then hold
 # with test_mode free, as after the clock tree, then the port register
-# regions, then setup once more. The resizer keeps the global routes of the
-# nets that it changes, so the incremental route after it only follows the
+# regions. A resizer run after the regions' own edits stops with EST-0104
+# (inconsistent parasitics state; seen again on run 07), so setup is not
+# repaired after them. The resizer keeps the global routes of the nets that
+# it changes, so the incremental route after it only follows the
 # legalisation.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
@@ -55,7 +57,8 @@ estimate_parasitics -global_routing
 # had hidden the long nets' resistance. Repairing the worst endpoint at a
 # time (-repair_tns 0) met it on that database in 15 s; on run 05 a repair
 # of every endpoint (-repair_tns 100) made no progress in 20 minutes. The
-# margin keeps room for the routed wires.
+# margin keeps room for the routed wires and for the hold repair and the
+# regions' delay buffers after it.
 set functional_cases [list [get_ports {test_mode scan_en}] 0 [get_pins {u_mbist.bist_active$_*/QN}] 1]
 proc repair_setup_functional {margin report} {
   foreach {pins value} $::functional_cases {
@@ -105,10 +108,6 @@ correct_regions 3 {global_route -start_incremental} {
   estimate_parasitics -global_routing
 }
 report_regions "global route, corrected"
-
-# The regions' delay buffers move the port registers' clocks, so setup is
-# repaired once more, with a smaller margin, since the hold repair has run.
-repair_setup_functional 10 congestion_post_regions_setup.rpt
 
 check_placement -verbose
 report_worst_slack -max -digits 1
