@@ -120,7 +120,8 @@ top-final: top-route
 # the failing pins (eco_hold.tcl), and routes. The first round also
 # buffers clock leaves with slow edges (eco_clock.tcl). The reports read
 # slack in both modes with one corner a session, as sign-off does.
-TOP_ECO_CORES         := 6
+# The stage runs alone, so its route steps get the main route's 12 threads.
+TOP_ECO_CORES         := 12
 TOP_ECO_HOLD_MARGIN   := 10
 TOP_ECO_SETUP_MARGIN  := 10
 TOP_ECO_CLOCK_SLEW    := 75
