@@ -190,8 +190,8 @@ registers by the slice's mean.
 
 The mean arrival from each clock pin is listed below at each corner,
 beside the earliest and latest register. The top's figures are those of the
-sign-off of top run 06, read with the full SDC, and the three modes give the
-same figures. The slice's are those that its Liberty view gives as its clock
+sign-off of top run 07 after its repair stage, read in the functional
+mode. The slice's are those that its Liberty view gives as its clock
 tree path, without derates or driving cell.
 
 .. table:: Clock insertion (mean, and earliest to latest register)
@@ -199,9 +199,9 @@ tree path, without derates or driving cell.
    =========  ========  =======================  =======================  =======================  ===================
    level      clock     SS (ps)                  TT (ps)                  FF (ps)                  run
    =========  ========  =======================  =======================  =======================  ===================
-   tfu_top    core_clk  596.1 (531.8 to 707.6)   453.5 (404.3 to 553.9)   374.1 (333.3 to 469.5)   top run 06,
+   tfu_top    core_clk  587.6 (538.8 to 786.6)   449.6 (410.9 to 603.3)   372.5 (339.9 to 501.8)   top run 07,
                                                                                                    sign-off
-   tfu_top    apb_clk   217.6 (214.5 to 223.4)   154.8 (151.8 to 161.2)   120.0 (117.1 to 126.7)   top run 06,
+   tfu_top    apb_clk   236.1 (217.3 to 267.1)   167.4 (153.6 to 188.7)   129.5 (118.3 to 145.7)   top run 07,
                                                                                                    sign-off
    tfu_slice  core_clk  242.1 (186.7 to 335.2)   186.5 (143.3 to 262.5)   155.4 (119.0 to 221.6)   slice run 06,
                                                                                                    make
@@ -332,20 +332,18 @@ the top and 0.5% for the slice. The measured drops are listed below.
                                                  (50.9, 41.9 um)
    tfu_slice  VSS   1.85 mV, 0.264%   0.5%       ``clkbuf_2_2__f_clk_regs``              slice run 06
                                                  (47.7, 66.4 um)
-   tfu_top    VDD   9.95 mV, 1.42%    1.9%       ``clkbuf_leaf_13_clkbuf_region_6_net``  top run 06
-                                                 (99.3, 255.7 um)
-   tfu_top    VSS   9.84 mV, 1.41%    1.9%       ``clkbuf_leaf_6_clkbuf_region_6_net``   top run 06
-                                                 (101.4, 246.2 um)
+   tfu_top    VDD   11.3 mV, 1.61%    1.9%       ``clkbuf_leaf_9_clkbuf_region_5_net``   top run 07
+                                                 (100.7, 248.1 um)
+   tfu_top    VSS   11.4 mV, 1.63%    1.9%       ``clkbuf_leaf_9_clkbuf_region_5_net``   top run 07
+                                                 (100.7, 247.9 um)
    =========  ====  ================  =========  ======================================  ============
 
-The top's figures of run 06 leave out the slices' current through the top's
-grid, because the slice's sign-off report was absent when the top's IR
-analysis ran. With the slices' current, *DIKDIK-TFU specification*, section
-10.5, estimates 1.51% on VDD and 1.55% on VSS for the routed cells of run 05
-on this grid, still under 1.9%. The sign-off has not yet judged the top with
-the slices' current. The worst drop of run 06 stands in the spine beside the
-first load-return stage, and the channels and edge strips, which dropped
-16.5% in run 05, stay below 0.5%. ``make ir-maps`` draws a map of each rail
+The top's figures of run 07 include the slices' current through the top's
+grid. *DIKDIK-TFU specification*, section 10.5, had estimated 1.51% on VDD
+and 1.55% on VSS for the routed cells of run 05; run 07 has more cells in
+the spine after its repair stage. The worst drop stands in the spine
+beside the first load-return stage, and the channels and edge strips,
+which dropped 16.5% in run 05, stay below 0.5%. ``make ir-maps`` draws a map of each rail
 from the sign-off's per-pin voltages and prints the figures above.
 
 6. Resets

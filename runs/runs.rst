@@ -60,6 +60,13 @@ measure the figure.
    top run 06 eco 3     tfu_top    ECO           +5.5        -            +3.8       -         5      -
    top run 06 eco 3b    tfu_top    ECO           -91.6       -            -97.4      -         0      -
    release bars         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
+   top run 07 try 1     tfu_top    global route  -125.3      -            -37.8      0         -      -
+   top run 07           tfu_top    placement     -140.7      -8,298       -          -         -      -
+   top run 07           tfu_top    clock tree    -84.3       -            -0.2       -         -      -
+   top run 07           tfu_top    global route  -32.0       -408         -7.1       0         -      -
+   top run 07           tfu_top    route         -126.5      -            -          -         0      -
+   top run 07 eco       tfu_top    ECO           -77.9       -            -55.2      -         0      -
+   top run 07           tfu_top    sign-off      -77.9       -1,588       -55.2      -         -      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -122,3 +129,13 @@ detailed route ended with 5 markers and left 2,244 nets without guides
 unrouted; ``eco 3b`` is that round routed again by hand with guides from a
 global route of the whole top, read by the stage's reports. Run ``release bars`` is the slice of record 06
 judged with ``--release``.
+
+Top run 07 (record 07) is the top rebuilt on the slice's new timing views
+by one ``make signoff``. Its first try was stopped in detailed routing
+after global route read -125.3 ps on the block return. The run's own
+global route repaired setup in the functional mode. Its route row is the
+routed base layout as the repair stage read it (setup at SS; its hold
+column is left out, since that read was at SS). Its ECO and sign-off rows
+are the repair stage's layout, and the sign-off TNS is that of the
+functional mode at SS.
+

@@ -1,0 +1,82 @@
+.. ===========================================================================
+.. release.rst : release notes of DIKDIK-TFU
+.. ===========================================================================
+
+==========================
+DIKDIK-TFU release notes
+==========================
+
+1. Release 1.0
+==============
+
+Release 1.0 of DIKDIK-TFU is the design at commit ``cbfd4b7``. Its figures
+come from one ``make signoff`` run of that commit (run 07 of the top,
+``runs/tfu_top-07-signoff.rst``), which took both levels from the
+committed files through layout, the repair stages, sign-off and the
+project's own checks. The commits after ``cbfd4b7`` that these notes
+travel with change documents, run records and ``signoff/pending`` only,
+so ``make signoff`` on the release commit rebuilds the same layouts.
+
+**DIKDIK-TFU is not signed off.** The slice is signed off, and the top
+has open items, listed in section 3. The hand-off views of section 4 come
+from the best routed database that the run made, and carry its misses.
+
+2. Verdicts
+===========
+
+The verdict of each level is listed below, from the ``make signoff`` run
+and from ``signoff run --release`` on the same build.
+
+.. table:: Sign-off verdicts of release 1.0
+
+   =========  ===============================  ===============================
+   level      make signoff                     signoff run --release
+   =========  ===============================  ===============================
+   tfu_slice  SLICE_SIGNOFF                    SLICE_RELEASE
+   tfu_top    TOP_SIGNOFF                      TOP_RELEASE
+   =========  ===============================  ===============================
+
+The steps of the ``make signoff`` run are listed below with their results.
+
+.. code-block:: text
+
+STEP_SUMMARY
+
+3. Open items
+=============
+
+The items that the top still misses stand in ``signoff/pending``, each
+with its figure and cause, and are listed below.
+
+.. table:: Open items of tfu_top, run 07 after its repair stage
+
+   ======================  ===================================================
+   item                    figure
+   ======================  ===================================================
+   setup at SS             -77.9 ps on the block return into slices 4 and 0,
+                           72 endpoints, 1.59 ns in all
+   hold                    -55.2 ps at FF on ``u_address.line_base``, 15
+                           endpoints; -0.2 ps at SS on ``lrb_in[478]``
+   slew                    23 pins over 320 ps at SS, worst 508.5 ps
+   clock pin slew at TT    3 pins over 60 ps, worst 84.3 ps
+   port register skew      62.1 ps at SS against 47.2 ps, 45 of 1,937 port
+                           registers
+   routing                 1,437 markers of the routing check in the spine
+   ======================  ===================================================
+
+OWN_CHECKS
+
+4. Hand-off views
+=================
+
+HANDOFF
+
+5. Rebuilding
+=============
+
+``make signoff`` on a checkout of the release commit, with OpenROAD,
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys and ``signoff``
+installed, rebuilds both levels from the committed files, signs them off
+and runs the own checks. It took TOTAL_TIME on 15 cores for this release,
+with the slice's layout kept from an earlier build of the same keys.
+``make handoff`` then writes the views of section 4.

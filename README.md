@@ -11,59 +11,43 @@ taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
-![routed top, run 06: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
+![routed top, run 07 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
 **DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
-**SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice), and
-again with the release bars (`--release`, 29 checks). The top of run 06 is
-routed with no router violation, and its base layout passes output setup,
-port register skew, IR drop (1.42% against 1.9%, but without the slices'
-current) and LVS. It still fails setup at SS on `res_ready` (-66.6 ps),
-hold (-46.7 ps at FF), removal in shift (-13.8 ps), slew (183 pins) and
-clock pin slew (52 pins at TT), each listed in `signoff/pending` with its
-cause. The repair stage after routing (`make top-eco`), which
-`make signoff` judges, was tried three times on that layout and none of
-its layouts has been signed off: the resizer's hold repair cost 146 ps of
-setup once routed, delay cells at the failing pins were timed without the
-wires of the nets that they changed, and the third attempt, which
-estimates those nets, read setup +5.5 ps and hold +3.8 ps before routing,
-but its detailed route ended with 5 markers after 2 h 13 min and left
-2,244 changed nets unrouted, since the incremental global route gave them
-no guides. The stage now gives guides by a global route of the whole top
-and checks them before routing; that round, routed again so, had no
-router marker after 24 min but read setup -91.6 ps and hold -97.4 ps at FF,
-because the clock leaves that it buffered are clocked about 100 ps later
-once routed and its buffers on the block return read better on the
-placement estimate than routed. `runs/tfu_top-06-eco.rst` records the
-attempts.
-Flat timing of both levels fails on the block return into the slices
-(-142.6 ps): the slice's timing view was written at zero input slew and
-without derate. The view step now writes derated slew tables, with which
-the top alone reads within 3 ps of flat; the next build rewrites the
-views and rebuilds the top from synthesis.
+**SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice, signed
+off again in the closing `make signoff`). The top of run 07, rebuilt by
+that `make signoff` on the slice's new timing views, is routed with no
+router violation and passes removal, IR drop with the slices' current,
+LVS and gate-level MBIST and scan, but fails setup at SS on the block
+return into the far slices (-77.9 ps), hold at FF on `u_address.line_base`
+(-55.2 ps), slew (23 pins), clock pin slew (3 pins at TT) and port
+register skew (62.1 ps on `l1_req_addr`), each listed in `signoff/pending`
+with its cause. `runs/tfu_top-07-signoff.rst` records the run and
+`doc/release.rst` the release.
 
 ## Targets and results
 
 The requirements' targets are listed below against what has been measured,
-with the run that measured each. Run 06 of the top was built from the flow
-of commit `d653f5d`.
+with the run that measured each. Run 07 of the top was built by `make
+signoff` from the flow of commit `cbfd4b7`; its figures are those of the
+layout after the repair stage, which sign-off judges.
 
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup -66.6 ps (`res_ready` into the result port), output setup met | sign-off of `tfu_top` run 06, base layout |
-| hold at FF | met | slice +1.1 ps; top -46.7 ps (shift), removal -13.8 ps (shift) | as above |
-| port register skew | at most 47.2 ps | top met (27.4 ps on the flow's extraction) | sign-off of `tfu_top` run 06 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.42% (VDD), 1.41% (VSS) without the slices' current (estimate with it 1.51% and 1.55%); slice 0.27% | sign-off of `tfu_top` run 06, `tfu_slice` run 06, specification section 10.5 |
+| | | top: setup -77.9 ps (block return into slices 4 and 0, 72 endpoints) | sign-off of `tfu_top` run 07 |
+| hold at FF | met | slice +1.1 ps; top -55.2 ps (`u_address.line_base`, every mode), removal met | as above |
+| port register skew | at most 47.2 ps | top 62.1 ps at SS (`l1_req_addr`, 45 of 1,937 port registers) | sign-off of `tfu_top` run 07 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.61% (VDD), 1.63% (VSS) with the slices' current; slice 0.27% | sign-off of `tfu_top` run 07 and of `tfu_slice` |
 | SLVT share | at most 35% of cells | slice 17.0%, top 9.3%, all levels 16.2% | `make check-targets` on run 06 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
 | top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on run 06 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
 | scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (78 passed) | `scripts/scan_shift.sh` on run 06 |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (run 06) |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice`, `runs/tfu_top-06-route.rst` |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 07) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 07 |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
