@@ -12,12 +12,11 @@ them. The chip sees the ports of ``tfu_top`` only. Their behaviour is given in
 *DIKDIK-TFU interface*, and the figures below give what the chip needs to
 place, clock, supply and test the block.
 
-The figures come from the sign-off of top run 06 on its base layout (the
-routed top before the repair stage after routing) and from slice run 06 (the
-slice's ECO variant). Where run 06 did not measure an item, the figure of top
-run 05, or of ``make handoff`` on top run 05 and slice run 06, is kept. Each
-table names its run. The block is not signed off, and section 9 lists what is
-still open.
+The figures come from the ``make signoff`` run of top run 07, which signs
+off the top after its repair stage and the slice of run 06 (the slice's
+ECO variant) again. Where run 07 did not measure an item, the figure of an
+earlier top run is kept. Each table names its run. The block is not
+signed off, and section 9 lists what is still open.
 
 1. Block
 ========
@@ -38,16 +37,14 @@ The main figures of the block are listed below.
                               slice, 372,793 in all                       slice run 06
    logic cells                22,614 in the top and 32,932 in each        top run 06,
                               slice, and 32 SRAMs                         slice run 06
-   power, peak workload, TT   223.0 mW, of which 198.8 mW in the slices   top run 05
-   power of the top's cells   27.5 mW                                     top run 06
+   power, peak workload, TT   237.7 mW, of which 208.9 mW in the slices   top run 07
+   power of the top's cells   28.8 mW                                     top run 07
    power of one slice         26.1 mW                                     slice run 06
    =========================  ==========================================  ================
 
-The total power is that of top run 05, which counted each slice at 24.85 mW
-from the slice's sign-off of that time. Top run 06 measured the top's own
-cells only, because the slice's report was absent when its power was read.
-The slice's sign-off on the present testbench reads 26.1 mW for the same
-slice layout.
+The total power is that of the sign-off of top run 07, which counts each
+slice at the 26.1 mW of the slice's own sign-off. The top's own share is
+the total less the eight slices.
 
 The pins are placed by interface, as below. Pins on the north and south
 edges are on M5, and the load-return bus alternates between M4 (even bits)
@@ -139,11 +136,10 @@ holds:
 - a database or slice view is not the file that its level's sign-off run
   recorded as input, so the SPEF would not belong to it
 
-On the slice of run 06 and the top of run 05 (``make handoff
-TOP_VARIANT=base``) it wrote 30 files in 1 min 48 s on two threads, and it
-has not been run since. No layout of top run 06 has been through it, and the
-slice's views that it copied were written before the slice's view step
-changed (section 9).
+On the slice of run 06 and the top of run 07 after its repair stage, it
+wrote 30 files in 151 s on two threads, after the ``make signoff`` of
+run 07. The top's files carry that run's verdict, SIGNOFF FAIL, in the
+manifest.
 ``MANIFEST.csv`` gives for each file its size, sha256, the commit and whether
 the tree was dirty, the make target or sign-off run that made it with its
 verdict, and the final database that it comes from with the first 16 digits
@@ -208,15 +204,15 @@ tree path, without derates or driving cell.
                                                                                                    slice-abstract
    =========  ========  =======================  =======================  =======================  ===================
 
-No Liberty view of the top has been written from run 06, since ``make
-handoff`` has not been run on it. The view reads lower than the sign-off.
-On top run 05 the view of ``make handoff`` gave a mean of 533.6 ps at SS,
-414.6 ps at TT and 348.3 ps at FF for ``core_clk``, where the sign-off of
-the same layout read 551.5 ps, 426.5 ps and 356.9 ps. In top run 06 the port
-registers of ``core_clk`` lie within 21.2 ps of the mean at SS in ``func``,
-against a limit of 47.2 ps. The ``tfu_top`` figures will change
-with the next top build, and the ``LEVEL_insertion.txt`` of each hand-off
-carries those of its own databases.
+The top's Liberty view of ``make handoff`` on run 07 reads lower than the
+sign-off, with a mean of 534.2 ps at SS, 416.7 ps at TT and 350.4 ps at FF
+for ``core_clk`` (169.5 ps, 127.6 ps and 104.2 ps for ``apb_clk``), as it
+did on run 05 (533.6 ps against 551.5 ps at SS). The parent should take
+the view's ``LEVEL_insertion.txt`` with the database that it comes from.
+The latest registers of run 07 (``u_address.line_base``, up to 786.6 ps
+at SS) sit behind the repair stage's clock buffers, and the port registers
+of ``core_clk`` lie up to 62.1 ps from the mean at SS in ``func``, against
+a limit of 47.2 ps (section 9).
 
 4. Port budgets
 ===============
@@ -462,79 +458,56 @@ from the east edge, and the bus keeps 500 ps outside the block at each end
 
 The block is not signed off. Each item below is open at sign-off or left
 out of it, with its figure and the run that measured it. The top's sign-off
-figures are those of the base layout of top run 06.
+figures are those of top run 07 after its repair stage.
 
 .. table:: Open items
 
    ========================================  ==========================================  ==================
    item                                      figure                                      run
    ========================================  ==========================================  ==================
-   setup at SS (``func``, ``mbist``)         -66.6 ps, ``res_ready`` to                  top run 06
-                                             ``u_result_port.res_data[99]``, 225 of
+   setup at SS (``func``, ``mbist``)         -77.9 ps, ``u_return.return_data[40]``      top run 07
+                                             to ``u_slice_4/return_data[40]``, 72 of
                                              17,022 endpoints
-   hold                                      -46.7 ps at FF in ``shift`` (``scan_en``    top run 06
-                                             to ``u_return.return_slot[0]``, 449
-                                             endpoints) and -28.6 ps at SS in
-                                             ``func`` (``lrb_in[458]`` to the first
-                                             load-return stage, 133 endpoints)
-   removal (``shift``)                       -13.8 ps at FF and -5.9 ps at TT,           top run 06
-                                             ``presetn`` to the crossing reset's
-                                             synchronisers, 2 endpoints
-   slew at SS                                183 pins over 320 ps, worst 551.1 ps at     top run 06
-                                             ``place14838/A`` (50 pins at TT, 46 at FF)
-   clock pin slew at TT                      152.6 ps at ``u_address.line_base[26]``,    top run 06
-                                             52 of 7,451 clock pins over 60 ps
-   static IR drop with the slices' current   not judged by the sign-off, 1.42% (VDD)     top run 06
-                                             and 1.41% (VSS) without it, 1.51% and
-                                             1.55% estimated with it, against 1.9%
-   IR drop of both levels added              16.80% (VDD) and 16.90% (VSS) against 2.4%  top run 05,
-                                             on the grid of run 05, not measured on      slice run 06
-                                             run 06
-   flat timing of both levels                setup -142.6 ps at SS on the block return   top run 06,
-                                             into slice 4 (``return_data[113]``), and    slice run 06
-                                             hold -10.2 ps at FF through the slice
-                                             pins against a margin of +30 ps
-   repair after routing                      tried three times on top run 06, and none   top run 06
-                                             of its layouts is signed off
+   hold                                      -55.2 ps at FF in every mode                top run 07
+                                             (``u_engine.g_map[2].base[21]`` to
+                                             ``u_address.line_base[21]``, 15
+                                             endpoints), -0.2 ps at SS
+                                             (``lrb_in[478]``)
+   slew at SS                                23 pins over 320 ps, worst 508.5 ps at      top run 07
+                                             ``_12606_/A`` (18 pins at TT, 16 at FF)
+   clock pin slew at TT                      84.3 ps at ``u_engine.idle[1]``, 3 of       top run 07
+                                             7,451 clock pins over 60 ps
+   port register skew                        62.1 ps at SS against 47.2 ps,              top run 07
+                                             ``l1_req_addr[23]``, 45 of 1,937 port
+                                             registers
+   routing and DRC                           1,437 markers of the routing check and      top run 07
+                                             1,014 of the deck (corner-to-corner and
+                                             end-of-line spacing on M2 to M5), in the
+                                             spine, from the repair stage's routes
+   flat timing of both levels                setup -80.5 ps at SS and hold -55.2 ps      top run 07,
+                                             at FF, as in the top's sign-off; hold       slice run 06
+                                             through the slice pins 0.9 ps at FF
+                                             against a margin of 30 ps
    SRAM views                                ``fakeram7_64x256`` has a typical timing    all runs
                                              view only, carried with a 10% derate, and
                                              no layout, so figures that include it are
                                              estimates
    ========================================  ==========================================  ==================
 
-Output setup, port register skew, the top's IR drop without the slices'
-current and the well taps of LVS, which top run 05 failed, pass in top run 06.
+Removal in shift, the top's IR drop with the slices' current (1.61% on VDD
+and 1.63% on VSS against 1.9%), LVS, gate-level MBIST and scan and the
+crossings pass in top run 07.
 
-Flat timing fails because of the slice's timing view, which holds its setup
-and hold checks as single values at zero input slew and without derate, and
-gives the latest clock-to-output only. The top's own sign-off therefore
-sees neither the slow edges that the top drives into the far slices nor the
-slice outputs that arrive earlier at FF. The step that writes the view has
-been rewritten to give each check as a derated table over data and clock
-slew and the fast view the earliest clock-to-output, but no build has been
-made on it. The slice's views of run 06, and the timing of top run 06 that
-rests on them, come from the former step. Flat hold inside the top (-26.1 ps
-at FF) is the top's own miss behind the clock leaf whose slew is listed
-above.
-
-The repair stage after routing (variant ``eco``) was tried three times on the
-base layout of top run 06, and each figure below is the stage's own read on
-its extraction, at SS in ``func`` unless noted. None of these layouts has
-been judged by the sign-off.
-
-.. table:: Repair stage after routing on top run 06
-
-   =========================  ==================  ==================  ===============================
-   attempt                    setup               hold                outcome
-   =========================  ==================  ==================  ===============================
-   resizer hold repair        -212.4 ps (191)     +5.5 ps at FF       routed in three rounds
-   delay cells at the pins    -147.8 ps (234)     -35.1 ps (11)       stopped after its first route
-   changed nets estimated     +5.5 ps, estimate   +3.8 ps at FF in    first route ended with 5 markers
-                                                  shift, estimate     and 2,244 nets unrouted
-   same, with guides          -91.6 ps (62)       -97.4 ps at FF      routed again, 0 markers
-   =========================  ==================  ==================  ===============================
+The setup misses are on the block return into the far slices. Their
+routed nets are about 90 ps slower than the placement and global-route
+estimates, and 40% of their wire runs on M2 and M3. The repair stage after
+routing resizes their drivers, but its route step routes those nets anew,
+and each round gave back most of what it read. The hold misses sit on
+registers about 200 um from their clock tree driver, which the repair
+stage's clock repair buffered. The routing and DRC markers came from the
+repair stage's route steps, whose own reports showed none, and their
+cause is not found. *tfu_top run 07* in ``runs/`` gives the figures of each
+step.
 
 The slice is signed off on its own, with setup +1.7 ps at SS and hold
-+1.1 ps at FF in every mode (slice run 06). The timing, IR and clock figures
-of ``tfu_top`` will change with the next build, which writes the slice's
-views with the new step and builds the top again from synthesis.
++1.1 ps at FF in every mode (slice run 06).

@@ -69,7 +69,29 @@ OWN_CHECKS
 4. Hand-off views
 =================
 
-HANDOFF
+``make handoff`` wrote the views below into ``build/handoff`` in 151 s,
+after the ``make signoff`` run, with ``MANIFEST.csv`` naming each file's
+size, sha256, commit, the step that made it with its verdict, and the
+database that it comes from. None of them is committed, and
+*DIKDIK-TFU integration notes*, section 2, says which view serves which use.
+
+.. table:: Hand-off views of release 1.0
+
+   =============================  =====================================  ===========================
+   view                           tfu_slice                              tfu_top
+   =============================  =====================================  ===========================
+   GDS                            ``tfu_slice.gds``                      ``tfu_top.gds`` (slices
+                                                                         empty), ``tfu_top_full.gds``
+   LEF                            ``tfu_slice.lef``                      ``tfu_top.lef``
+   Liberty at SS, TT and FF       ``tfu_slice_{slow,typical,fast}.lib``  ``tfu_top_{slow,typical,fast}.lib``
+   netlist with scan              ``tfu_slice.v``                        ``tfu_top.v``
+   SPEF at SS, TT and FF          ``tfu_slice_{slow,typical,fast}.spef`` ``tfu_top_{slow,typical,fast}.spef``
+   SDC of each mode               ``constraints/tfu_slice*.sdc``         ``constraints/tfu_top*.sdc``
+   clock insertion                ``tfu_slice_insertion.txt``            ``tfu_top_insertion.txt``
+   =============================  =====================================  ===========================
+
+The top's views come from its layout after the repair stage, which carries
+the misses of section 3, routing and DRC markers included.
 
 5. Rebuilding
 =============

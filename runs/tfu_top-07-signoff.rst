@@ -264,3 +264,32 @@ Four misses are new or changed:
   the tool counts as a failure of its own, so the run's verdict is
   FAIL and not OPEN. The row was removed after the run, and rows were
   added for port register skew and routing.
+
+7. Own checks
+=============
+
+``scripts/check_targets.py`` passed 18 of 18 on the run's layouts. The IR
+sum now rests on the top's sign-off with the slices' current:
+
+.. code-block:: text
+
+   PASS tfu_top SLVT share: 4540 of 46948 cells (9.7%, at most 35%) in 6_final.odb
+   PASS all levels SLVT share: 61284 of 379908 cells (16.1%, at most 35%), slice counted 8 times
+   PASS IR sum VDD: slice 0.27% + top 1.61% = 1.88% at the workload's power, at most 2.4% (2.35% of 3% at 1.25 times)
+   PASS IR sum VSS: slice 0.26% + top 1.63% = 1.89% at the workload's power, at most 2.4% (2.37% of 3% at 1.25 times)
+
+Flat timing (``scripts/flat_timing.tcl``) fails, but now agrees with the
+top's own sign-off on the slice's new views: -80.5 ps against -77.9 ps of
+setup at SS, and -55.2 ps of hold at FF in both. Its remaining miss of its
+own is the boundary hold through the slice pins, under DR-7's 30 ps
+margin:
+
+.. code-block:: text
+
+   FAIL func  SS setup WNS    -80.5 ps TNS    -1826.4 ps, hold WNS     4.7 ps TNS       0.0 ps, boundary hold 17.9 ps
+   FAIL func  FF setup WNS    134.6 ps TNS        0.0 ps, hold WNS   -55.2 ps TNS    -251.6 ps, boundary hold 0.9 ps
+
+On run 06 the top's sign-off had read -66.6 ps (on ``res_ready``) while
+flat timing read -142.6 ps on the block return, which the old views hid. These two checks were run beside
+the ``make signoff`` steps that run them again, with work folders of their
+own, so that their figures were at hand earlier.

@@ -119,23 +119,27 @@ failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
 
 `make signoff` builds both levels to GDS, each through its repair stage
 after routing (the top's is `make top-eco`), runs `signoff` on both and
-then the own scripts, and prints one line for each step. It last ran end
-to end from a clean build folder on run 05 (4 h 40 min on 15 cores). Run
-06 of the top was built stage by stage in a build folder of its own, with
-the tree and the global route run again after fixes; its detailed routing
-took 1 h 34 min on 12 threads. Since commit `71994bf` the slice's view
-step writes new timing views, so `make signoff` on this commit rewrites
-the views and rebuilds the top from synthesis; the layouts and figures
-above are from the build before that change, and no build has been made
-on the new views yet.
+then the own scripts, and prints one line for each step. It ran end to
+end on commit `cbfd4b7` for run 07: it rewrote the slice's views (the
+slice's layout was up to date), signed off the slice again (SIGNOFF PASS,
+28 checks), rebuilt the top from its global route on (2 h 56 min, with
+detailed routing 1 h 26 min on 12 threads and the repair stage 1 h 8 min;
+synthesis, placement and the tree were those of a first try of the same
+keys) and signed it off
+(SIGNOFF FAIL, 24 checks passed). The run's step summary is in
+`doc/release.rst`. The verdict was FAIL and not OPEN because the removal
+row of `signoff/pending` no longer matched a miss and the port register
+skew, routing and DRC misses had no row yet; the rows were brought to
+the run afterwards. The own checks: scan shift of both levels, the
+four-state check, flat timing (fails, section 7 of the run 07 record) and
+the targets (18 passed, IR sum 1.88% and 1.89%).
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
 sha256, commit and origin. It takes the slice's ECO variant and the top's
 variant `TOP_VARIANT` (default `eco`), and stops when a layout is missing
 or is not the one that its level's sign-off run judged. On the slice of
-run 06 and the top of run 05 (`TOP_VARIANT=base`) it wrote 30 files in
-1 min 48 s.
+run 06 and the top of run 07 it wrote 30 files in 151 s.
 
 LVS `wells` at the top failed on run 05 because the top placed the RVT tap
 master and the slices carry the LVT one, while the item takes as taps only
