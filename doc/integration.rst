@@ -417,8 +417,8 @@ gates pass the clock while ``scan_en`` is 1.
 Shift runs in mode ``shift`` with ``test_mode`` at 1 and both clocks at
 10 ns. The longest chain takes 1,840 shift cycles. The flow writes each
 level's chain order to ``scan_chains.txt`` beside its results, and ``make
-scan-shift`` shifted every chain of the netlists of top run 06 (base layout)
-and slice run 06 (78 passed, 0 failed).
+scan-shift`` shifted every chain of the netlists of top run 07 after its
+repair stage (78 passed, 0 failed) and slice run 06 (8 passed, 0 failed).
 
 7.2 MBIST
 ---------
@@ -442,7 +442,7 @@ A March C- controller in the top tests all 32 SRAMs in parallel over APB, in
 ``req_ready`` stays 0 from the quiesce until the run ends. A start while a
 run is busy completes without effect. The testbench shows a pass and a
 planted fault on the final netlists of both levels, in the sign-off gate
-simulation of top run 06 (base layout).
+simulation of top run 07 after its repair stage.
 
 8. Load-return bus
 ==================

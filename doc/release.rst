@@ -32,8 +32,8 @@ and from ``signoff run --release`` on the same build.
    =========  ===============================  ===============================
    level      make signoff                     signoff run --release
    =========  ===============================  ===============================
-   tfu_slice  SLICE_SIGNOFF                    SLICE_RELEASE
-   tfu_top    TOP_SIGNOFF                      TOP_RELEASE
+   tfu_slice  SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks
+   tfu_top    SIGNOFF FAIL, 24 checks passed   TOP_RELEASE
    =========  ===============================  ===============================
 
 The steps of the ``make signoff`` run are listed below with their results.
@@ -64,7 +64,23 @@ with its figure and cause, and are listed below.
    routing                 1,437 markers of the routing check in the spine
    ======================  ===================================================
 
-OWN_CHECKS
+The project's own checks on the same build gave the results below.
+
+.. table:: Own checks of release 1.0
+
+   ============================  ==========================================================
+   check                         result
+   ============================  ==========================================================
+   targets (``make               18 passed; IR sum 1.88% (VDD) and 1.89% (VSS) at the
+   check-targets``)              peak workload's power, 2.35% and 2.37% of 3% at 1.25 times
+   flat timing                   fails: setup -80.5 ps at SS, hold -55.2 ps at FF, hold
+                                 through the slice pins 0.9 ps at FF against 30 ps
+   scan shift, slice             8 passed, 0 failed (4 chains, the slice's ECO netlist)
+   scan shift, top               78 passed, 0 failed (37 chains, on the netlists of both
+                                 levels' final databases)
+   four-state check              7 passed, 0 failed (Icarus, no control output unknown
+                                 after reset)
+   ============================  ==========================================================
 
 4. Hand-off views
 =================

@@ -293,3 +293,44 @@ On run 06 the top's sign-off had read -66.6 ps (on ``res_ready``) while
 flat timing read -142.6 ps on the block return, which the old views hid. These two checks were run beside
 the ``make signoff`` steps that run them again, with work folders of their
 own, so that their figures were at hand earlier.
+
+8. Release bars
+===============
+
+``signoff run --release`` ran on both levels from the same build, each
+with an output folder of its own. The slice's ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's first release run, started beside the ``make signoff`` sign-off
+of the top with 4 jobs, was ended by the kernel's out-of-memory killer
+(10.7 GB resident) while the other run's DRC ran on 14 jobs, after 8 of
+its checks had passed. It was started again alone once that run had
+ended.
+
+9. Simulations on the final netlists
+====================================
+
+Each ran in the ``make signoff`` run on the netlists written from the
+final databases (the top's repair-stage layout, ``eco/6_final.odb``, with
+the slice's ``eco/6_final.odb``).
+
+.. table:: Simulations on the final netlists, run 07
+
+   ===============================  ==================================================
+   command                          result
+   ===============================  ==================================================
+   sign-off ``gatesim``, top        24 of 24 items passed; on the final netlists
+                                    ``test=mbist,sram_fault=5.2`` (MBIST over APB with
+                                    a fault planted in one SRAM) and the workload,
+                                    random, corner, reset, register and miss tests,
+                                    each from four register start values
+   ``make scan-shift``, top         78 passed, 0 failed (37 chains)
+   ``make scan-shift``, slice       8 passed, 0 failed (4 chains)
+   ``make check-x``                 7 passed, 0 failed
+   ===============================  ==================================================
+
+A fault-free MBIST run is not among the sign-off's gate-level runs; the
+RTL testbench runs it (``test=mbist``).
