@@ -33,14 +33,35 @@ and from ``signoff run --release`` on the same build.
    level      make signoff                     signoff run --release
    =========  ===============================  ===============================
    tfu_slice  SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks
-   tfu_top    SIGNOFF FAIL, 24 checks passed   TOP_RELEASE
+   tfu_top    SIGNOFF FAIL, 24 checks passed   SIGNOFF FAIL, 25 checks passed
    =========  ===============================  ===============================
+
+The top's release run fails on routing, DRC, slack, clocks and electrical,
+the items of section 3, since the release bars admit no open item. Its
+first attempt, run beside the top's sign-off of ``make signoff``, was ended
+by the kernel's out-of-memory killer, and it was run again alone. The
+verdict lines were:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tfu_top (not signed off): 25 passed; failed: routing, drc, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, faults
 
 The steps of the ``make signoff`` run are listed below with their results.
 
 .. code-block:: text
 
-STEP_SUMMARY
+   PASS  slice-build           0 min  slice-build.log
+   PASS  signoff-slice        13 min  signoff-slice.log
+   PASS  scan-shift-slice      0 min  scan-shift-slice.log
+   PASS  top-build           176 min  top-build.log
+   FAIL  signoff-top          34 min  signoff-top.log
+   PASS  scan-shift-top       35 min  scan-shift-top.log
+   PASS  check-x               0 min  check-x.log
+   FAIL  flat-timing          25 min  flat-timing.log
+   PASS  check-targets         1 min  check-targets.log
+   7 passed, 2 failed
 
 3. Open items
 =============
@@ -61,7 +82,10 @@ with its figure and cause, and are listed below.
    clock pin slew at TT    3 pins over 60 ps, worst 84.3 ps
    port register skew      62.1 ps at SS against 47.2 ps, 45 of 1,937 port
                            registers
-   routing                 1,437 markers of the routing check in the spine
+   routing                 1,437 markers of the routing check and 1,014 of
+                           the DRC deck in the spine
+   flat timing             hold through the slice pins 0.9 ps at FF against
+                           the 30 ps margin of DR-7
    ======================  ===================================================
 
 The project's own checks on the same build gave the results below.
@@ -71,9 +95,9 @@ The project's own checks on the same build gave the results below.
    ============================  ==========================================================
    check                         result
    ============================  ==========================================================
-   targets (``make               18 passed; IR sum 1.88% (VDD) and 1.89% (VSS) at the
-   check-targets``)              peak workload's power, 2.35% and 2.37% of 3% at 1.25 times
-   flat timing                   fails: setup -80.5 ps at SS, hold -55.2 ps at FF, hold
+   ``make check-targets``        18 passed; IR sum 1.88% (VDD) and 1.89% (VSS) at the
+                                 peak workload's power, 2.35% and 2.37% of 3% at 1.25 times
+   ``make flat-timing``          1 passed, 11 failed: setup -80.5 ps at SS, hold -55.2 ps at FF, hold
                                  through the slice pins 0.9 ps at FF against 30 ps
    scan shift, slice             8 passed, 0 failed (4 chains, the slice's ECO netlist)
    scan shift, top               78 passed, 0 failed (37 chains, on the netlists of both
@@ -93,18 +117,18 @@ database that it comes from. None of them is committed, and
 
 .. table:: Hand-off views of release 1.0
 
-   =============================  =====================================  ===========================
-   view                           tfu_slice                              tfu_top
-   =============================  =====================================  ===========================
-   GDS                            ``tfu_slice.gds``                      ``tfu_top.gds`` (slices
-                                                                         empty), ``tfu_top_full.gds``
-   LEF                            ``tfu_slice.lef``                      ``tfu_top.lef``
-   Liberty at SS, TT and FF       ``tfu_slice_{slow,typical,fast}.lib``  ``tfu_top_{slow,typical,fast}.lib``
-   netlist with scan              ``tfu_slice.v``                        ``tfu_top.v``
-   SPEF at SS, TT and FF          ``tfu_slice_{slow,typical,fast}.spef`` ``tfu_top_{slow,typical,fast}.spef``
-   SDC of each mode               ``constraints/tfu_slice*.sdc``         ``constraints/tfu_top*.sdc``
-   clock insertion                ``tfu_slice_insertion.txt``            ``tfu_top_insertion.txt``
-   =============================  =====================================  ===========================
+   ==========================  ========================================  ========================================
+   view                        tfu_slice                                 tfu_top
+   ==========================  ========================================  ========================================
+   GDS                         ``tfu_slice.gds``                         ``tfu_top.gds`` (slices empty) and
+                                                                         ``tfu_top_full.gds``
+   LEF                         ``tfu_slice.lef``                         ``tfu_top.lef``
+   Liberty at SS, TT and FF    ``tfu_slice_{slow,typical,fast}.lib``     ``tfu_top_{slow,typical,fast}.lib``
+   netlist with scan           ``tfu_slice.v``                           ``tfu_top.v``
+   SPEF at SS, TT and FF       ``tfu_slice_{slow,typical,fast}.spef``    ``tfu_top_{slow,typical,fast}.spef``
+   SDC of each mode            ``constraints/tfu_slice*.sdc``            ``constraints/tfu_top*.sdc``
+   clock insertion             ``tfu_slice_insertion.txt``               ``tfu_top_insertion.txt``
+   ==========================  ========================================  ========================================
 
 The top's views come from its layout after the repair stage, which carries
 the misses of section 3, routing and DRC markers included.
@@ -115,6 +139,6 @@ the misses of section 3, routing and DRC markers included.
 ``make signoff`` on a checkout of the release commit, with OpenROAD,
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys and ``signoff``
 installed, rebuilds both levels from the committed files, signs them off
-and runs the own checks. It took TOTAL_TIME on 15 cores for this release,
+and runs the own checks. It took 4 h 31 min on 15 cores for this release,
 with the slice's layout kept from an earlier build of the same keys.
 ``make handoff`` then writes the views of section 4.

@@ -66,7 +66,7 @@ measure the figure.
    top run 07           tfu_top    global route  -32.0       -408         -7.1       0         -      -
    top run 07           tfu_top    route         -126.5      -            -          -         0      -
    top run 07 eco       tfu_top    ECO           -77.9       -            -55.2      -         0      -
-   top run 07           tfu_top    sign-off      -77.9       -1,588       -55.2      -         -      -
+   top run 07           tfu_top    sign-off      -77.9       -1,588       -55.2      -         1,437  6,696.7
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -136,6 +136,7 @@ after global route read -125.3 ps on the block return. The run's own
 global route repaired setup in the functional mode. Its route row is the
 routed base layout as the repair stage read it (setup at SS; its hold
 column is left out, since that read was at SS). Its ECO and sign-off rows
-are the repair stage's layout, and the sign-off TNS is that of the
-functional mode at SS.
+are the repair stage's layout. The sign-off TNS is that of the functional
+mode at SS, and its DRC column counts the markers of the routing check
+(the deck found 1,014 in its 451 windows).
 

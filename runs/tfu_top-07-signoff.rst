@@ -308,7 +308,12 @@ The top's first release run, started beside the ``make signoff`` sign-off
 of the top with 4 jobs, was ended by the kernel's out-of-memory killer
 (10.7 GB resident) while the other run's DRC ran on 14 jobs, after 8 of
 its checks had passed. It was started again alone once that run had
-ended.
+ended, and failed on the open items, as the release bars admit none:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tfu_top (not signed off): 25 passed; failed: routing, drc, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, faults
 
 9. Simulations on the final netlists
 ====================================
@@ -334,3 +339,27 @@ the slice's ``eco/6_final.odb``).
 
 A fault-free MBIST run is not among the sign-off's gate-level runs; the
 RTL testbench runs it (``test=mbist``).
+
+10. Step summary
+================
+
+``make signoff`` (``scripts/signoff_all.sh``, 14 jobs) ran from 17:40 to
+22:12 on commit ``cbfd4b7``, 4 h 31 min in all. The slice's checks ran
+beside the top's build.
+
+.. code-block:: text
+
+   PASS  slice-build           0 min  slice-build.log
+   PASS  signoff-slice        13 min  signoff-slice.log
+   PASS  scan-shift-slice      0 min  scan-shift-slice.log
+   PASS  top-build           176 min  top-build.log
+   FAIL  signoff-top          34 min  signoff-top.log
+   PASS  scan-shift-top       35 min  scan-shift-top.log
+   PASS  check-x               0 min  check-x.log
+   FAIL  flat-timing          25 min  flat-timing.log
+   PASS  check-targets         1 min  check-targets.log
+   7 passed, 2 failed
+
+The top's sign-off is the only failing step besides flat timing. Both
+fail on the misses listed in sections 6 and 7.
+

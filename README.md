@@ -22,8 +22,10 @@ LVS and gate-level MBIST and scan, but fails setup at SS on the block
 return into the far slices (-77.9 ps), hold at FF on `u_address.line_base`
 (-55.2 ps), slew (23 pins), clock pin slew (3 pins at TT) and port
 register skew (62.1 ps on `l1_req_addr`), each listed in `signoff/pending`
-with its cause. `runs/tfu_top-07-signoff.rst` records the run and
-`doc/release.rst` the release.
+with its cause. With the release bars (`signoff run --release`) the slice
+passes 29 checks and the top fails on those items.
+`runs/tfu_top-07-signoff.rst` records the run and `doc/release.rst` the
+release, whose hand-off views (`make handoff`) carry the top's misses.
 
 ## Targets and results
 
@@ -107,6 +109,7 @@ Debian's `rumur` package. `build/` is the build folder.
 | `doc/miss_protocol.rst`   | the model check of the miss protocol                 |
 | `doc/design_review.rst`   | review findings and what covers each                 |
 | `doc/integration.rst`     | notes for chip integration                           |
+| `doc/release.rst`         | release notes: commit, verdicts, open items, views   |
 | `runs/`                   | the table of runs and their records                  |
 
 ## Status
@@ -130,9 +133,10 @@ keys) and signed it off
 `doc/release.rst`. The verdict was FAIL and not OPEN because the removal
 row of `signoff/pending` no longer matched a miss and the port register
 skew, routing and DRC misses had no row yet; the rows were brought to
-the run afterwards. The own checks: scan shift of both levels, the
-four-state check, flat timing (fails, section 7 of the run 07 record) and
-the targets (18 passed, IR sum 1.88% and 1.89%).
+the run afterwards. Of its nine steps seven passed: scan shift of both
+levels (8 and 78 passed), the four-state check (7 passed) and the targets
+(18 passed, IR sum 1.88% and 1.89%) pass, and the top's sign-off and flat
+timing fail (1 passed, 11 failed, section 7 of the run 07 record).
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
