@@ -64,7 +64,7 @@ TOP_KEY_CTS = $(call top_key,$(TOP_KEY_PLACE),$(TOP_HOOKS)/pre_cts.tcl $(TOP_HOO
 TOP_GRT_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 TOP_KEY_GRT   = $(call top_key,$(TOP_KEY_CTS) $(TOP_GRT_ARGS),$(TOP_HOOKS)/pre_global_route.tcl \
   $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/slice_crossings.tcl $(TOP_HOOKS)/clock_crossings.tcl \
-  $(TOP_HOOKS)/clock_regions.tcl)
+  $(TOP_HOOKS)/clock_regions.tcl $(TOP_HOOKS)/eco_clock.tcl)
 TOP_KEY_ROUTE = $(call top_key,$(TOP_KEY_GRT) $(TOP_ROUTE_CORES),)
 TOP_KEY_FINAL = $(call top_key,$(TOP_KEY_ROUTE),$(TOP_HOOKS)/pre_final_report.tcl \
   $(wildcard $(TOP_SLICE_GDS)))

@@ -5,15 +5,20 @@
 # On run 06 a leaf that clock_crossings.tcl moved off a slice kept its
 # driver in the spine and reached its registers over 80 to 150 um of wire,
 # with a few repair buffers on the way (152.6 ps of slew at TT, limit 60).
-# The tree step now puts a second buffer by such registers; this repair
-# stays for any clock net still above the limit once routed. Each such net
+# The tree step now puts a second buffer by such registers, and the global
+# route step runs this repair on its own estimate; the repair stage runs it
+# again for any clock net still above the limit once routed. Each such net
 # gets a buffer at the centroid of its loads and repeaters back towards
 # its driver, one at most every 50 um.
 
+# Repeaters' and slices' inputs are left out. A weak clock gate still drives the first
+# repeater that this repair adds with a slow edge (110 ps at SS on the
+# engine's map_clk leaves), and the next pass would buffer it again.
 proc leaf_slew {net} {
   set worst 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
       continue
     }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -33,7 +38,7 @@ proc pin_driver_name {name} {
   error "no driver on $name"
 }
 
-proc split_far_leaves {limit buffer_cell} {
+proc split_far_leaves {limit buffer_cell {prefix eco}} {
   set block [ord::get_db_block]
   set spacing 50.0
   set index 0
@@ -77,7 +82,7 @@ proc split_far_leaves {limit buffer_cell} {
     # Buffer beside the loads
     incr index
     insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
-      -location [list $centre_x $centre_y] -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
+      -location [list $centre_x $centre_y] -buffer_name clkbuf_${prefix}_$index -net_name clknet_${prefix}_$index
     set next [pin_driver_name [lindex $loads 0]]
 
     # Repeaters back towards the driver
@@ -88,10 +93,10 @@ proc split_far_leaves {limit buffer_cell} {
       insert_buffer -buffer_cell $buffer_cell -load_pins [list $next/A] \
         -location [list [expr {$driver_x + ($centre_x - $driver_x) * $share}] \
                         [expr {$driver_y + ($centre_y - $driver_y) * $share}]] \
-        -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
+        -buffer_name clkbuf_${prefix}_$index -net_name clknet_${prefix}_$index
       set next [pin_driver_name $next/A]
     }
-    puts [format "ECO clock leaf %-28s %6.1f ps, %3d loads %5.1f um from the driver: %d buffers" \
+    puts [format "Clock leaf %-28s %6.1f ps, %3d loads %5.1f um from the driver: %d buffers" \
       [$net getName] $slew [llength $loads] $distance $segments]
   }
 }

@@ -51,9 +51,6 @@ est::set_parasitics_src placement
 
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
-if {"slew" in $repair} {
-  repair_design -slew_margin 20 -cap_margin 20
-}
 if {"clock" in $repair} {
   split_far_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
 }
@@ -67,6 +64,11 @@ if {"setup" in $repair} {
   # and 0), while a resized cell keeps the extracted wires of its nets.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
     -skip_buffering -max_iterations 3000
+}
+if {"slew" in $repair} {
+  # After the setup repair, which removes buffers: on run 07 the slew
+  # repair ahead of it left 23 pins over the limit, and alone met them all.
+  repair_design -slew_margin 20 -cap_margin 20
 }
 if {"hold" in $repair} {
   # Hold is judged with SS loaded beside FF, so that each delay cell keeps
@@ -155,7 +157,7 @@ set on_cells [dict size $nets]
 # route step holds the wires of every net that keeps them.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion \
+global_route -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 
 # A held wire on M1 or M2 over a changed cell can cover every access point

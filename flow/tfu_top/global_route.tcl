@@ -48,6 +48,24 @@ global_route -end_incremental -allow_congestion -resistance_aware \
 estimate_parasitics -global_routing
 
 # ============================================================================
+# Clock leaves
+# ============================================================================
+
+# On run 07 the repair stage after routing buffered 23 clock leaves with
+# edges over 75 ps at SS, some with five repeaters. Their delay came after
+# the hold repair and the region correction, and cost 55 ps of hold at FF
+# on u_address.line_base and 62 ps of port register skew. The same repair
+# runs here on the global routes, 5 ps under the repair stage's limit,
+# ahead of both.
+source [file join [file dirname [info script]] eco_clock.tcl]
+global_route -start_incremental
+split_far_leaves 70 BUFx12f_ASAP7_75t_L leaf
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_leaves.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
 # Setup
 # ============================================================================
 

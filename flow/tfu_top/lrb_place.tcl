@@ -164,4 +164,46 @@ for {set bit 0} {$bit < 512} {incr bit} {
 }
 utl::info FLW 908 "1024 load-return registers placed in columns at x = [ord::dbu_to_microns $stage1_x] and [ord::dbu_to_microns $stage2_x] um"
 
+# ----------------------------------------------------------------------------
+# Block return registers
+# ----------------------------------------------------------------------------
+
+# The placer put the return registers by their input ports on the north
+# edge (run 07), so each return bit ran 250 um down to the spine and 270 um
+# along it to the far slices, and the block return into slices 4 and 0
+# missed setup by 78 ps once routed. They stand in the spine instead,
+# halfway between the outermost slices' return pins, where no slice is
+# more than about 200 um away. The input side has the wire to the spine in
+# its 470 ps budget, and on run 07 it spent 170 ps of it on hold buffers.
+set pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [[$inst findITerm "return_data\[0\]"] getAvgXY] found x y
+    lappend pin_xs $x
+  }
+}
+set return_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set return_y [expr {($low + $high) / 2}]
+set row_pitch [[lindex $::lrb_rows 0] getBBox]
+set row_pitch [$row_pitch dy]
+set column [ord::microns_to_dbu 2.0]
+
+set placed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_return\.return_(data|slot)\\?\[(\d+)\\?\]} [$inst getName] -> field bit]} {
+    continue
+  }
+  if {$field eq "slot"} {
+    set bit [expr {128 + $bit}]
+  }
+  set x [expr {$return_x + (($bit / 68) ? $column : -$column)}]
+  set y [expr {$return_y + (($bit % 68) - 34) * $row_pitch}]
+  place_near $inst $x $y
+  incr placed
+}
+if {$placed < 128} {
+  utl::error FLW 914 "only $placed block return registers found"
+}
+utl::info FLW 915 "$placed block return registers placed in the spine at x = [ord::dbu_to_microns $return_x] um"
+
 source [file join [file dirname [info script]] result_port_place.tcl]
