@@ -19,6 +19,19 @@ name  = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
 
 # ============================================================================
+# Slice bench
+# ============================================================================
+
+# Drives the slice alone, so that rst_n can stay low for a single edge, which
+# the top never allows, and reads the SRAM model's count of accesses while the
+# slice is idle.
+[[extra_bench]]
+top       = "tfu_slice_tb"
+files     = ["tb/tfu_tb_pkg.sv", "tb/tfu_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=short_reset +seed=1", "+test=short_reset +seed=2"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
