@@ -723,6 +723,27 @@ one-block-per-cycle return full.
                                       one tap missing alone, five entries pending
    =================================  ===============================================
 
+The slice's coverage and mutation checks also run the slice testbench
+``tfu_slice_tb``, which drives one ``tfu_slice`` at its ports in place of the
+top. Every map is a 4-texel RGB8 map (maps 0 to 3 octahedral, 4 to 7
+dual-paraboloid), and both halves of every block return hold the block that
+decodes to white, so every result must be white. Its L1 model answers each
+fetch after 6 cycles. The bench check does not run it, and it does not count
+at a release. Its runs are listed below.
+
+.. table:: Slice testbench runs
+
+   =================================  ===============================================
+   run                                what it shows
+   =================================  ===============================================
+   test=short_reset, seeds 1 and 2    ``rst_n`` low for a single edge at each cycle
+                                      from 2 to 40 of a burst of 48 footprints, no
+                                      result in the 24 cycles after it, then exactly
+                                      one white result for each of 48 new
+                                      footprints, and no SRAM access in 16 idle
+                                      cycles after every reset and every burst
+   =================================  ===============================================
+
 11.1 Results and latency
 ------------------------
 
@@ -839,31 +860,51 @@ mutants and 20 of the 20 in control logic, and the survivor is again the
 crossing reset's first stage.
 
 The slice's sign-off run of the 16-entry layout (run 06 of the slice) drew
-two more survivors, numbers 23 and 90. A 20 ns reset under sustained hits
-was added to ``test=core_reset`` for the first, and the ``res_ready``
-toggling pass of ``test=corners``, which holds footprints at the tag stage
-without a result credit, for the second. Both still survive, because
-neither can change a port under the rules of the interface document:
+two more survivors, numbers 23 and 90. Neither can change a port of the top,
+so the slice testbench was written for them:
 
 - Mutant 23 holds ``rst_n`` at 1 in the reset of the cache's
   ``texel_valid``. The register ahead of it, ``lookup_valid``, is reset, so
-  the two designs differ only after the first edge of a slice reset that
-  meets a footprint in the SRAM read. At the second reset edge the stale bit
-  loads the filter's B1 registers once more, but B1's valid bit is reset at
-  that edge, and the next footprint loads B1 again before B2 reads it. Only
-  a slice reset of one edge would let the bit through as an extra result.
-  The slice reset is a top register behind the core reset synchroniser,
-  whose two flops clear without a clock, so any ``rst_n`` pulse, even one
-  shorter than a cycle, holds the slices in reset for at least two edges.
-  In ``test_mode`` the synchroniser is bypassed, but the 20 ns minimum
-  still covers two edges of the 10 ns shift clock. The tool's proof finds
-  the difference only on the slice alone, where its ``rst_n`` may stay low
-  for one edge.
+  the two designs differ only when a slice reset of a single edge meets a
+  footprint in the SRAM read, and the stale bit then leaves the slice as an
+  extra result. The top never gives a slice such a reset, because the slice
+  reset is a top register behind the core reset synchroniser (section 7.2),
+  and the minimum length of section 7.2 covers only resets at the top's
+  pins. The specification gives the slice's own ``rst_n`` no minimum length.
+  The slice testbench therefore takes a slice reset of any length, one edge
+  included, to clear every footprint, credit and tag entry, since every
+  register with a reset clears at the first edge with ``rst_n`` low. Its
+  run pulses ``rst_n`` for one edge at each cycle of a burst, so that the
+  reset meets footprints in every stage and in the SRAM read, and fails on
+  any result that no footprint after the reset asked for.
 - Mutant 90 holds the tag head's ``lookup_enable`` at 1. It drives only the
-  SRAM clock gates and ``ce_in``, so the SRAMs also read in cycles without
-  a lookup. Every real read already has ``lookup_enable`` at 1, and the
-  texel register loads only at the edge after such a read, from that read's
-  data, so the extra reads change ``rd_out`` only in cycles whose data
-  nothing takes. MBIST selects its own access. Only the SRAM clock activity,
-  and so the power figure, shows the change. The tool's rule for reads that
-  no output uses did not decide it in its time.
+  SRAM clock gates and ``ce_in``, so the SRAMs also read in cycles without a
+  lookup, and no result changes. The specification does not state in so
+  many words that the SRAMs read only on lookups. It gates each SRAM's clock
+  off in every cycle that neither reads nor writes it (sections 4 and 9),
+  and by sections 3.2 and 3.3 only a lookup reads and only a fill writes. A
+  slice that holds no footprint and no block (``idle`` high) must therefore
+  leave every SRAM unaccessed, and the check takes this as its expectation.
+  The SRAM model adds each access to a count in ``tfu_sram_watch_pkg``, and
+  the slice testbench fails when the count rises over 16 idle cycles.
+
+The mutation check of the slice, branch run of 26 December
+(``signoff run signoff/tfu_slice.toml --only mutants -j 2``), caught both
+in ``test=short_reset`` of the slice testbench. Its verdicts are compared
+with those of run 06 below.
+
+.. table:: Mutation check of the slice
+
+   ===============  ==============================  ==============================
+   figure           run 06                          branch run of 26 December
+   ===============  ==============================  ==============================
+   mutant 23        survived                        caught
+   mutant 90        survived                        caught
+   all modules      29 of 30                        30 of 30
+   control logic    19 of 20, 1 set aside (99)      20 of 20, 1 set aside (99)
+   ===============  ==============================  ==============================
+
+No other mutant changed its verdict. The tool notes that ``tfu_tb`` alone,
+which is what counts at a release, still catches 96.7% of all the drawn
+mutants and 95.0% of those in control logic, since it cannot reach 23 or
+90. The slice's coverage check has not been run with the slice testbench.
