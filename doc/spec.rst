@@ -907,4 +907,6 @@ with those of run 06 below.
 No other mutant changed its verdict. The tool notes that ``tfu_tb`` alone,
 which is what counts at a release, still catches 96.7% of all the drawn
 mutants and 95.0% of those in control logic, since it cannot reach 23 or
-90. The slice's coverage check has not been run with the slice testbench.
+90. With the slice testbench, the slice's coverage check of the same day
+(``--only coverage -j 2``) reached 100% of the lines (391 of 391) and 99.6%
+of the branches (227 of 228), as ``tfu_tb`` does alone.
