@@ -378,6 +378,14 @@ from the west and east edges. The result port's 770 registers are placed in
 the south edge strip, each port register above its ``res_data`` pin and its
 skid register beside it.
 
+The block return registers (``return_data`` and ``return_slot``, 133 in
+all) stand in the spine halfway between the return pins of the outermost
+slice columns, at x = 221 um, so that no slice pin is more than about
+200 um of wire from them. Their inputs come from the texture L1 pins on the
+north edge, about 240 um away, inside the interface's 470 ps input budget.
+Left to the placer, they stood by those pins, and each return bit then
+ran some 530 um to the far slices (run 07 of the top).
+
 7. Clocks, resets and modes
 ===========================
 

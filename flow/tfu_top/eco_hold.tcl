@@ -42,25 +42,48 @@ proc remove_delay_cell {cell iterm} {
   odb::dbNet_destroy $output
 }
 
-# Endpoints below the margin at any loaded corner, worst first
-proc hold_endpoints {margin corners} {
+# True when a path passes a slice pin, its clock path included
+proc through_slice {path} {
+  foreach pin [[$path path] pins] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Endpoints below their margin at any loaded corner, worst first, each with
+# its margin. Paths into or out of a slice get the slice margin, which
+# holds the margin of DR-7 for flat timing.
+proc hold_endpoints {margin slice_margin corners} {
   set worst {}
   foreach corner $corners {
     foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
+                    -endpoint_path_count 1 -slack_max [expr {max($margin, $slice_margin)}]] {
       set name [get_full_name [$path pin]]
       set slack [expr {[$path slack] * 1e12}]
-      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-        dict set worst $name $slack
+      set wanted $margin
+      if {[llength [get_ports -quiet $name]] == 0 && [through_slice $path]} {
+        set wanted $slice_margin
+      }
+      if {$slack >= $wanted} {
+        continue
+      }
+      if {![dict exists $worst $name] || $slack - $wanted < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list [expr {$slack - $wanted}] $wanted]
       }
     }
   }
-  lmap entry [lsort -real -index 1 [lmap {name slack} $worst { list $name $slack }]] { lindex $entry 0 }
+  set sorted [lsort -real -index 1 [lmap {name entry} $worst { list $name [lindex $entry 0] [lindex $entry 1] }]]
+  lmap entry $sorted { list [lindex $entry 0] [lindex $entry 2] }
 }
 
 # In shift the functional data pins are not timed for setup, so the
 # repair there touches only the scan and reset pins.
-proc repair_hold_at_loads {hold_margin setup_margin max_cells prefix} {
+proc repair_hold_at_loads {hold_margin slice_margin setup_margin max_cells prefix} {
   set corners $::eco_corners
   set inserted 0
   set conflicts {}
@@ -69,7 +92,8 @@ proc repair_hold_at_loads {hold_margin setup_margin max_cells prefix} {
   set failed {}
   set index 0
 
-  foreach name [hold_endpoints $hold_margin $corners] {
+  foreach entry [hold_endpoints $hold_margin $slice_margin $corners] {
+    lassign $entry name margin
     if {[llength [get_ports -quiet $name]]} {
       lappend ports $name
       continue
@@ -82,7 +106,7 @@ proc repair_hold_at_loads {hold_margin setup_margin max_cells prefix} {
     }
     for {set step 0} {$step < $max_cells} {incr step} {
       set hold [pin_slack $pin min $corners]
-      if {$hold >= $hold_margin} {
+      if {$hold >= $margin} {
         break
       }
       lassign [$iterm getAvgXY] found x y
