@@ -145,7 +145,27 @@ The view step has since changed (derated slew tables, earliest
 clock-to-output at FF), which rewrites the slice's timing views but not
 its layout; the next build makes them anew.
 
-7. Unchecked
+7. Slice testbench
+==================
+
+The slice's sign-off ran again on commit ``9e55272``, whose new slice
+testbench (``tb/tfu_slice_tb.sv``, ``test=short_reset``) drives the slice
+alone with resets of one edge in mid-burst and checks that the SRAMs see
+no access while the slice is idle. The layout and views are this run's.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS tfu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants 23 and 90, which had survived every earlier run, are now caught,
+both by the slice testbench. The design's own bench (``tfu_tb``), which
+alone counts at a release, still misses both. By the tool's note it
+catches 96.7% of all drawn mutants and 95.0% of those in control logic.
+
+8. Unchecked
 ============
 
 The ``u_sram_3`` clock hook still lands after its flops (221.0 ps against
