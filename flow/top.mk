@@ -115,11 +115,13 @@ top-final: top-route
 # is a session in one mode (eco_repair.tcl), on the parasitics extracted
 # after the last route. A route step (eco_route.tcl) routes the nets that
 # the repairs changed, holds every other wire, and extracts the parasitics
-# for the next step. A round repairs slew and setup at SS, then hold in the
+# for the next step. A round buffers clock leaves with slow edges
+# (eco_clock.tcl), repairs setup and slew at SS, then hold in the
 # functional mode and in shift at FF with SS loaded, with delay cells at
-# the failing pins (eco_hold.tcl), and routes. The first round also
-# buffers clock leaves with slow edges (eco_clock.tcl). The reports read
-# slack in both modes with one corner a session, as sign-off does.
+# the failing pins (eco_hold.tcl), and routes. Run 07's two rounds held the
+# unchanged wires, which left 1,437 routing markers against them, so the
+# one round now routes the whole top again from new guides. The reports
+# read slack in both modes with one corner a session, as sign-off does.
 # The stage runs alone, so its route steps get the main route's 12 threads.
 TOP_ECO_CORES             := 12
 TOP_ECO_HOLD_MARGIN       := 10
@@ -145,21 +147,25 @@ top_eco_repair = \
   ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)
 
-# Route from database $(1) to database and parasitics $(2)
+# Route from database $(1) to database and parasitics $(2), every net
+# again when $(3) is 1
 top_eco_route = \
-  ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
+  ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_ROUTE_ALL=$(3) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route
 
 # Round from database and parasitics $(1) to $(2), repairing $(3) first
+# and routing every net again when $(4) is 1
 top_eco_round = \
   $(call top_eco_repair,$(1),$(1),$(2)_setup,$(3),slow,func) && \
   $(call top_eco_repair,$(2)_setup,$(1),$(2)_func,hold,fast slow,func) && \
   $(call top_eco_repair,$(2)_func,$(1),$(2)_shift,hold,fast slow,shift) && \
-  $(call top_eco_route,$(2)_shift,$(2))
+  $(call top_eco_route,$(2)_shift,$(2),$(4))
+
+TOP_ECO_LAST = 6_eco_1
 
 # Slack of mode $(1) at corner $(2) on the result
 top_eco_report = \
-  ECO_INPUT=6_eco_2 ECO_PARASITICS=6_eco_2 ECO_MODE=$(1) ECO_CORNERS=$(2) \
+  ECO_INPUT=$(TOP_ECO_LAST) ECO_PARASITICS=$(TOP_ECO_LAST) ECO_MODE=$(1) ECO_CORNERS=$(2) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report_$(1)_$(2)
 
 .PHONY: top-eco
@@ -173,9 +179,8 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_0.spef && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
-	  $(call top_eco_round,6_eco_0,6_eco_1,clock slew setup) && \
-	  $(call top_eco_round,6_eco_1,6_eco_2,slew setup) && \
-	  cp $(TOP_ECO_RESULTS)/6_eco_2.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	  $(call top_eco_round,6_eco_0,$(TOP_ECO_LAST),clock setup slew,1) && \
+	  cp $(TOP_ECO_RESULTS)/$(TOP_ECO_LAST).odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(call top_eco_report,func,slow) && \
 	  $(call top_eco_report,shift,slow) && \
 	  $(call top_eco_report,func,fast) && \

@@ -13,22 +13,62 @@ set block [ord::get_db_block]
 
 # The detailed router reroutes every net that it reads with wires, guides
 # or not, and on this top that took as long as the first route. Each routed
-# net is therefore held as a special net for the router: its wires are
+# net can therefore be held as a special net for the router: its wires are
 # copied to special wires, which the router keeps as fixed shapes. Its own
 # wires are saved, since the router deletes those of special nets, and so
 # are its guides, with which the router stops (DRT-0053) and which the next
 # round's global route counts.
+#
+# On run 07 every one of the 1,437 markers that sign-off's routing check
+# found after this stage lay between a net routed here and a held one. The
+# path iterator leaves out the router's patches, so the copies lacked them
+# (the 470 end-of-line and spacing markers), and the router does not check
+# corner spacing against special wires at all (the other 967). With
+# ECO_ROUTE_ALL set, every wire is therefore destroyed instead and the whole
+# top is routed again from the new guides. Held copies keep their patches,
+# read from the wire's own stream, where the router writes each as a path
+# of one point (opcodes PATH 0, X 4, Y 5, RECT 14).
+set layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  dict set layers [$layer getNumber] $layer
+}
+
+proc wire_patches {wire layers} {
+  set patches {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set data [$wire getData $i]
+    switch [expr {[$wire getOpcode $i] & 31}] {
+      0  { set layer [dict get $layers $data] }
+      4  { set x $data }
+      5  { set y $data }
+      14 {
+        lassign [lmap k {1 2 3} { $wire getData [expr {$i + $k}] }] y_min x_max y_max
+        lappend patches [list $layer [expr {$x + $data}] [expr {$y + $y_min}] \
+          [expr {$x + $x_max}] [expr {$y + $y_max}]]
+        incr i 3
+      }
+    }
+  }
+  return $patches
+}
+
 set start [clock seconds]
 set iterator [odb::dbWirePathItr]
 set path     [odb::dbWirePath]
 set piece    [odb::dbWirePathShape]
 set held {}
 set guides {}
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   set wire [$net getWire]
+  if {$::env(ECO_ROUTE_ALL)} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+    continue
+  }
   set copy [odb::dbWire_create $block]
   $copy append $wire
   dict set held $net $copy
@@ -55,9 +95,12 @@ foreach net [$block getNets] {
       }
     }
   }
+  foreach patch [wire_patches $wire $layers] {
+    odb::dbSBox_create $special {*}$patch NONE
+  }
   $net setSpecial
 }
-puts "ECO nets held: [dict size $held] ([expr {[clock seconds] - $start}] s)"
+puts "ECO nets held: [dict size $held], wires destroyed: $destroyed ([expr {[clock seconds] - $start}] s)"
 
 # A net with neither wires nor guides is never routed, and would only show
 # after the whole route.
