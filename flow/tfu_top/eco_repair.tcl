@@ -51,6 +51,12 @@ est::set_parasitics_src placement
 
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
+# The slew repair runs before the setup repair as well as after it: on
+# run 08 a setup repair with none before it in the session crashed in its
+# buffer removal (signal 11 in GlobalRouter::getPinGridPositions).
+if {"slew" in $repair} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 if {"clock" in $repair} {
   split_far_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
 }
