@@ -67,6 +67,10 @@ measure the figure.
    top run 07           tfu_top    route         -126.5      -            -          -         0      -
    top run 07 eco       tfu_top    ECO           -77.9       -            -55.2      -         0      -
    top run 07           tfu_top    sign-off      -77.9       -1,588       -55.2      -         1,437  6,696.7
+   top run 08           tfu_top    placement     -144.4      -8,357       -          -         -      -
+   top run 08           tfu_top    clock tree    -155.7      -            -0.3       -         -      -
+   top run 08           tfu_top    global route  +4.6        0            -18.0      0         -      -
+   top run 08           tfu_top    route         -62.0       -            -          -         0      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -139,4 +143,8 @@ column is left out, since that read was at SS). Its ECO and sign-off rows
 are the repair stage's layout. The sign-off TNS is that of the functional
 mode at SS, and its DRC column counts the markers of the routing check
 (the deck found 1,014 in its 451 windows).
+
+Top run 08 (record 08) places the block return registers in the spine and
+runs the clock-leaf repair on the global routes. Its rows read as run
+07's; the global route row's hold is that of the flow's own SDC.
 
