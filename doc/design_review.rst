@@ -52,9 +52,10 @@ specification carries, and the test or run that covers it. A run marked
                                                                                                             top of run 05: hold through the slice
                                                                                                             pins -37.4 ps at FF, run 06 -10.2 ps,
                                                                                                             run 07 +0.9 ps on the views with the
-                                                                                                            earliest clock-to-output at FF; failed
-                                                                                                            by the script under 30 ps; margin
-                                                                                                            *open*
+                                                                                                            earliest clock-to-output at FF, run 08
+                                                                                                            +9.2 ps with 30 ps held on slice paths
+                                                                                                            by the repair stage; failed by the
+                                                                                                            script under 30 ps; margin *open*
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
                     own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 and
                                                                 re-derived after the first IR runs.         its rebuild (limit 0.5%); top run 05

@@ -71,6 +71,8 @@ measure the figure.
    top run 08           tfu_top    clock tree    -155.7      -            -0.3       -         -      -
    top run 08           tfu_top    global route  +4.6        0            -18.0      0         -      -
    top run 08           tfu_top    route         -62.0       -            -          -         0      -
+   top run 08 eco       tfu_top    ECO           -169.9      -            -1.9       -         0      -
+   top run 08           tfu_top    sign-off      -169.9      -678         -1.9       -         0      6,591.3
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -146,5 +148,8 @@ mode at SS, and its DRC column counts the markers of the routing check
 
 Top run 08 (record 08) places the block return registers in the spine and
 runs the clock-leaf repair on the global routes. Its rows read as run
-07's; the global route row's hold is that of the flow's own SDC.
+07's; the global route row's hold is that of the flow's own SDC. Its
+repair stage is one round that routes the whole top again, and the
+sign-off's DRC column counts the routing check's markers (the deck found
+none in its 451 windows either).
 

@@ -191,3 +191,114 @@ front of the pins under their margins, and left 6 endpoints where no cell
 kept 10 ps of setup. Shift added 34. The route step then destroyed the
 wires of all 35,655 routed nets and routed the top again from the new
 guides.
+
+The route of the whole top took 1 h 32 min (5,516 s) and ended with 0
+violations and 878,420 um of wire, after 24 iterations, the last ten or so
+with 2 violations. The stage's final reads, one mode and corner a
+session:
+
+.. code-block:: text
+
+   ECO final          func  fast setup   -49.5 ps (2)  hold    -1.9 ps (6)
+   ECO final          func  slow setup  -169.9 ps (25)  hold    20.4 ps (0)
+   ECO final          shift fast setup   870.7 ps (0)  hold    -1.9 ps (6)
+   ECO final          shift slow setup   811.8 ps (0)  hold    20.4 ps (0)
+
+7. Cause of the new setup miss
+==============================
+
+All but three of the 25 endpoints that miss at SS are return registers,
+now on their input side, and the worst path is one long net:
+
+.. code-block:: text
+
+   l1_ret_data[121] (in)                   4.2 fF   30.1 slew   14.5   1124.6
+   wire5685/Y (BUFx12f_ASAP7_75t_SL)       6.8 fF   12.5 slew   21.7   1146.3
+   wire21032/Y (BUFx16f_ASAP7_75t_SL)      7.2 fF   11.4 slew   26.1   1172.4
+   wire30328/Y (BUFx16f_ASAP7_75t_R)      50.2 fF   15.4 slew   45.3   1217.7
+   wire21031/Y (BUFx16f_ASAP7_75t_SL)     15.1 fF   57.0 slew  339.1   1556.7
+   u_return.return_data[121]$_DFF_P_/D             113.3 slew   34.6   1591.3
+   library setup time                                           -41.0
+   slack (VIOLATED)                                                     -169.9
+
+The net from ``wire30328`` to ``wire21031`` reaches 718 ps of slew at its
+load. ``wire30328``, which the repair stage's slew repair added, stands at
+(338.1, 433.4) um in the channel between slices 2 and 3, and
+``wire21031``, a repeater of the global route step's own repair, at
+(230.4, 351.3) um in the channel between slices 1 and 2. The net between
+them runs 277 um, all of it on M2 (108 um) and M3 (169 um), down one
+channel, along the spine and up the other. The return register itself
+stands at (223.1, 248.9) um in the spine.
+
+The L1 return pins lie on the north edge above slice 2 (x = 241 to 324
+um), between two channels, and the repairs placed each net's repeaters at
+points of its estimated tree, in either channel. The placement estimate
+and the global routes of the repair stage read such nets as straight
+wires, which is why the stage read +10.0 ps and the routed layout -169.9
+ps. A placement of the repeaters along one channel, or L1 return pins
+centred on the channel above the registers, is the next step; neither was
+tried in this run.
+
+8. Sign-off
+===========
+
+``signoff run signoff/tfu_top.toml -j 12 --record`` ran on the repair
+stage's layout from 03:11 to 03:42 (31 minutes), on commit ``f49ceb7``
+with the pending rows of run 07.
+
+.. code-block:: text
+
+   FAIL  slack        54 of 63 items passed
+         fail setup/func/SS: -0.16995 ns (at least 0), l1_ret_data[121] to
+              u_return.return_data[121]$_DFF_P_/D; 25 of 17022 endpoints miss, by 0.6777 ns in all
+         fail setup/func/FF: -0.049455 ns, 2 of 17022 endpoints (TT: -0.092892 ns, 2)
+         fail hold/func/FF: -0.001926 ns (at least 0), lrb_in[130] to
+              u_load_return.first_stage[130]$_DFF_P_/D; 6 of 16941 endpoints miss
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 10 pins over; worst wire21031/A 0.7182 ns (at most 0.32)
+   FAIL  clocks       21 of 25 items passed
+         fail pending/port_skew/*: nothing fails under the pending row
+         fail slew/func/TT: 61.428 ps (at most 60), u_address.line_base[3]$_DFF_P_/CLK; 5 of 7451 pins over
+   FAIL  routing      6 of 7 items passed
+         fail pending/rules/*: nothing fails under the pending row
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/*: nothing fails under the pending row
+   SIGNOFF FAIL tfu_top (not signed off): 24 passed; failed: routing, drc, slack, clocks; open: electrical
+
+Routing, the deck's DRC and port register skew now pass, and their rows
+failed only because nothing failed under them. They were removed from
+``signoff/pending`` after the run, and the remaining rows were brought to
+this run's figures. IR drop, LVS, gate-level MBIST and scan, equivalence,
+crossings and the mutants pass.
+
+.. table:: Sign-off misses, runs 07 and 08
+
+   ========================  ==========================  ==========================
+   item                      run 07                      run 08
+   ========================  ==========================  ==========================
+   setup at SS               -77.9 ps (72), return out   -169.9 ps (25), return in
+   setup at FF               met                         -49.5 ps (2)
+   hold at FF                -55.2 ps (15)               -1.9 ps (6)
+   slew at SS                23 pins, 508.5 ps           10 pins, 718.2 ps
+   clock pin slew at TT      3 pins, 84.3 ps             5 pins, 61.4 ps
+   port register skew        62.1 ps                     met
+   routing markers           1,437                       0
+   deck DRC markers          1,014                       0
+   ========================  ==========================  ==========================
+
+9. Own checks
+=============
+
+Flat timing (``make flat-timing``) on the sign-off's netlists and
+parasitics agrees with the top's sign-off within 11 ps of setup and 3 ps
+of hold, and fails on the same setup miss. Boundary hold through the slice
+pins rose from 0.9 to 9.2 ps at FF, still under DR-7's 30 ps, although the
+repair stage held 30 ps on those paths on its own read:
+
+.. code-block:: text
+
+   FAIL func  SS setup WNS   -181.0 ps TNS     -958.5 ps, hold WNS    16.1 ps TNS       0.0 ps, boundary hold 34.5 ps
+   FAIL func  FF setup WNS    -57.5 ps TNS      -87.6 ps, hold WNS     1.1 ps TNS       0.0 ps, boundary hold 9.2 ps
+   2 passed, 7 failed
+
+Which path sets the 9.2 ps was not read in this run.

@@ -11,45 +11,47 @@ taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
-![routed top, run 07 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
+![routed top, run 08 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
 **DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
 **SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice, signed
-off again in the closing `make signoff`). The top of run 07, rebuilt by
-that `make signoff` on the slice's new timing views, is routed with no
-router violation and passes removal, IR drop with the slices' current,
-LVS and gate-level MBIST and scan, but fails setup at SS on the block
-return into the far slices (-77.9 ps), hold at FF on `u_address.line_base`
-(-55.2 ps), slew (23 pins), clock pin slew (3 pins at TT) and port
-register skew (62.1 ps on `l1_req_addr`), each listed in `signoff/pending`
-with its cause. With the release bars (`signoff run --release`) the slice
-passes 29 checks and the top fails on those items.
-`runs/tfu_top-07-signoff.rst` records the run and `doc/release.rst` the
-release, whose hand-off views (`make handoff`) carry the top's misses.
+off again on commit `9e55272` with the slice testbench, which catches the
+last two surviving mutants). The top of run 08 places the block return
+registers in the spine and routes the whole top again after its repair
+stage. Its sign-off passes routing, port register skew, removal, IR drop
+with the slices' current and gate-level MBIST and scan, and the block
+return into the slices now meets setup, but it fails setup on the return
+registers' input side (-169.9 ps at SS, -49.5 ps at FF, on nets of up to
+277 um on M2 and M3), hold at FF (-1.9 ps, 6 endpoints), slew (10 pins)
+and clock pin slew (61.4 ps at TT, 5 pins), each listed in
+`signoff/pending` with its cause. `runs/tfu_top-08-signoff.rst` records
+the run. Release 1.0 (`doc/release.rst`) remains the layout of run 07,
+whose misses are listed there.
 
 ## Targets and results
 
 The requirements' targets are listed below against what has been measured,
-with the run that measured each. Run 07 of the top was built by `make
-signoff` from the flow of commit `cbfd4b7`; its figures are those of the
-layout after the repair stage, which sign-off judges.
+with the run that measured each. Run 08 of the top was built from the
+flow of commits `bb78add` to `832dfe4` (placement on, synthesis and
+floorplan of run 07); its figures are those of the layout after the repair
+stage, which sign-off judges.
 
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup -77.9 ps (block return into slices 4 and 0, 72 endpoints) | sign-off of `tfu_top` run 07 |
-| hold at FF | met | slice +1.1 ps; top -55.2 ps (`u_address.line_base`, every mode), removal met | as above |
-| port register skew | at most 47.2 ps | top 62.1 ps at SS (`l1_req_addr`, 45 of 1,937 port registers) | sign-off of `tfu_top` run 07 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.61% (VDD), 1.63% (VSS) with the slices' current; slice 0.27% | sign-off of `tfu_top` run 07 and of `tfu_slice` |
+| | | top: setup -169.9 ps at SS (input side of the block return registers, 25 endpoints; -49.5 ps at FF) | sign-off of `tfu_top` run 08 |
+| hold at FF | met | slice +1.1 ps; top -1.9 ps (`lrb_in[130]`, 6 endpoints, every mode), removal met | as above |
+| port register skew | at most 47.2 ps | top met | sign-off of `tfu_top` run 08 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.84% (VDD), 1.88% (VSS) with the slices' current, at the spine's centre; slice 0.27% | sign-off of `tfu_top` run 08 and of `tfu_slice` |
 | SLVT share | at most 35% of cells | slice 17.0%, top 9.3%, all levels 16.2% | `make check-targets` on run 06 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
 | top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on run 06 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
 | scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (78 passed) | `scripts/scan_shift.sh` on run 06 |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 07) |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 07 |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 08) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 08 |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -137,6 +139,13 @@ the run afterwards. Of its nine steps seven passed: scan shift of both
 levels (8 and 78 passed), the four-state check (7 passed) and the targets
 (18 passed, IR sum 1.88% and 1.89%) pass, and the top's sign-off and flat
 timing fail (1 passed, 11 failed, section 7 of the run 07 record).
+
+Run 08 of the top was not built by one `make signoff`. Its stages ran as
+`make top-cts`, `make top-final` and `make top-eco` in a build folder of
+their own (placement to GDS 2 h 2 min, the repair stage 1 h 52 min with
+its route of the whole top 1 h 32 min on 12 threads), then the top's
+sign-off (31 minutes), flat timing, scan shift, the four-state check and
+the targets, each as its own `make` target. The slice was not rebuilt.
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
