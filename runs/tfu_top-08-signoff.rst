@@ -302,3 +302,38 @@ repair stage held 30 ps on those paths on its own read:
    2 passed, 7 failed
 
 Which path sets the 9.2 ps was not read in this run.
+
+Scan shift through every chain of the top's final netlist (``make
+scan-shift LEVEL=tfu_top``) passed 78 of 78 (37 chains), the four-state
+check (``make check-x``) 7 of 7, and ``make check-targets`` 18 of 18, with
+the IR sum at 2.11% (VDD) and 2.15% (VSS) against 2.4%:
+
+.. code-block:: text
+
+   PASS IR sum VDD: slice 0.27% + top 1.84% = 2.11% at the workload's power, at most 2.4% (2.64% of 3% at 1.25 times)
+   PASS IR sum VSS: slice 0.26% + top 1.88% = 2.15% at the workload's power, at most 2.4% (2.68% of 3% at 1.25 times)
+
+After the pending rows were brought to this run, a sign-off of the
+timing, electrical and clock checks alone (``--only
+slack,electrical,clocks``, output folder of its own) read each remaining
+miss as open under its row.
+
+10. Open and next
+=================
+
+- Setup on the return registers' input side. The repeaters of each L1
+  return net must follow one channel from the north edge to the spine.
+  Pinning them along the channel between slices 1 and 2, above the
+  registers, or centring the L1 return pins on that channel, is the next
+  change. Neither was tried.
+- Hold at FF on six ``lrb_in`` input registers (-1.9 ps), left by the
+  repair stage's hold repair where no delay cell kept setup, before the
+  whole top was routed again. A second, held round would mend them, but
+  its route step needs a check of its own against the held wires first
+  (section 3).
+- Boundary hold through the slice pins (9.2 ps at FF against DR-7's
+  30 ps), which the repair stage read as 30 ps. Its path was not read.
+- Slew (10 pins) and clock pin slew (5 pins at 61.4 ps at TT).
+- IR drop rose to 1.84% and 1.88% (limit 1.9%), now worst at the spine's
+  centre, under the clock buffers of region 15 beside the return
+  registers and the 3,921 delay cells of the repair stage.
