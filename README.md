@@ -18,12 +18,12 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 off again on commit `9e55272` with the slice testbench, which catches the
 last two surviving mutants). The top of run 08 places the block return
 registers in the spine and routes the whole top again after its repair
-stage. Its sign-off passes routing, port register skew, removal, IR drop
-with the slices' current and gate-level MBIST and scan, and the block
-return into the slices now meets setup, but it fails setup on the return
-registers' input side (-169.9 ps at SS, -49.5 ps at FF, on nets of up to
-277 um on M2 and M3), hold at FF (-1.9 ps, 6 endpoints), slew (10 pins)
-and clock pin slew (61.4 ps at TT, 5 pins), each listed in
+stage. Its sign-off passes routing, the deck's DRC, port register skew,
+removal, IR drop with the slices' current and gate-level MBIST and scan,
+and the block return into the slices now meets setup. It fails setup on
+the return registers' input side (-169.9 ps at SS, -49.5 ps at FF, on
+nets of up to 277 um on M2 and M3), hold at FF (-1.9 ps, 6 endpoints),
+slew (10 pins) and clock pin slew (61.4 ps at TT, 5 pins), each listed in
 `signoff/pending` with its cause. `runs/tfu_top-08-signoff.rst` records
 the run. Release 1.0 (`doc/release.rst`) remains the layout of run 07,
 whose misses are listed there.
@@ -45,11 +45,11 @@ stage, which sign-off judges.
 | hold at FF | met | slice +1.1 ps; top -1.9 ps (`lrb_in[130]`, 6 endpoints, every mode), removal met | as above |
 | port register skew | at most 47.2 ps | top met | sign-off of `tfu_top` run 08 |
 | static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.84% (VDD), 1.88% (VSS) with the slices' current, at the spine's centre; slice 0.27% | sign-off of `tfu_top` run 08 and of `tfu_slice` |
-| SLVT share | at most 35% of cells | slice 17.0%, top 9.3%, all levels 16.2% | `make check-targets` on run 06 |
+| SLVT share | at most 35% of cells | slice 17.0%, top 8.6%, all levels 16.0% | `make check-targets` on top run 08 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on run 06 |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 08 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (78 passed) | `scripts/scan_shift.sh` on run 06 |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 08 and slice run 06 |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 08) |
 | size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 08 |
 
