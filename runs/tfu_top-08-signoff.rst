@@ -326,11 +326,16 @@ miss as open under its row.
   Pinning them along the channel between slices 1 and 2, above the
   registers, or centring the L1 return pins on that channel, is the next
   change. Neither was tried.
-- Hold at FF on six ``lrb_in`` input registers (-1.9 ps), left by the
-  repair stage's hold repair where no delay cell kept setup, before the
-  whole top was routed again. A second, held round would mend them, but
-  its route step needs a check of its own against the held wires first
-  (section 3).
+- Hold at FF on six ``lrb_in`` input registers (-1.9 ps). Correction, from
+  a later reading of the stage's log and the sign-off's report: these are
+  not the 6 endpoints that the hold repair left (those were five result
+  FIFO registers and ``u_address.line_base[23]``, each with positive hold
+  under its margin). The hold repair brought every ``lrb_in`` path to its
+  10 ps margin on the global-route estimate; the route of the whole top
+  then took at least 11.9 ps from ``lrb_in[130]``. All 32 endpoints under 5 ps at FF are
+  ``lrb_in`` to the first load-return stage; the six under zero keep 145
+  to 157 ps of setup at SS. A larger hold margin on paths from input ports is the
+  next step.
 - Boundary hold through the slice pins (9.2 ps at FF against DR-7's
   30 ps), which the repair stage read as 30 ps. Its path was not read.
 - Slew (10 pins) and clock pin slew (5 pins at 61.4 ps at TT).
