@@ -56,10 +56,15 @@ estimate_parasitics -global_routing
 # the hold repair and the region correction, and cost 55 ps of hold at FF
 # on u_address.line_base and 62 ps of port register skew. The same repair
 # runs here on the global routes, 5 ps under the repair stage's limit,
-# ahead of both.
+# ahead of both. The specification's limit is 60 ps at TT, and on run 08's
+# routed layout the worst clock pin read 64.6, 61.4 and 60.6 ps at SS, TT
+# and FF: a leaf's edge is set by its wire, hardly by the corner. So the
+# limit at SS here is 50 ps, 10 ps under the specification's, and the
+# repair stage's 55 ps (run 08: 70 and 75 ps, which left 5 pins at 61.4
+# ps at TT).
 source [file join [file dirname [info script]] eco_clock.tcl]
 global_route -start_incremental
-split_far_leaves 70 BUFx12f_ASAP7_75t_L leaf
+split_far_leaves 50 BUFx12f_ASAP7_75t_L leaf
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_leaves.rpt

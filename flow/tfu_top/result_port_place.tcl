@@ -38,32 +38,9 @@ if {[dict size $port_regs] != $bits || [dict size $skid_regs] != $bits || [lleng
 # Put a register at the free site nearest to (x, y) in the south strip,
 # looking first within a few sites of x in every row, then further out
 proc place_south {inst x y} {
-  set site_width $::lrb_site_width
-  set width [[$inst getMaster] getWidth]
-  set rows [lsort -command [list apply {{y a b} {
-    expr {abs([[$a getBBox] yMin] - $y) < abs([[$b getBBox] yMin] - $y) ? -1 : 1}
-  }} $y] $::south_rows]
-  foreach reach {40 200 2000} {
-    foreach row $rows {
-      set box [$row getBBox]
-      set row_y [$box yMin]
-      set start [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
-      for {set step 0} {$step < $reach} {incr step} {
-        set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_width}]
-        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
-          continue
-        }
-        if {[is_free $row_y $left [expr {$left + $width}]]} {
-          $inst setOrient [$row getOrient]
-          $inst setLocation $left $row_y
-          $inst setPlacementStatus LOCKED
-          lappend ::lrb_taken($row_y) [list $left [expr {$left + $width}]]
-          return
-        }
-      }
-    }
+  if {![place_in_rows $inst $x $y $::south_rows]} {
+    utl::error FLW 911 "no free site for [$inst getName] in the south edge strip"
   }
-  utl::error FLW 911 "no free site for [$inst getName] in the south edge strip"
 }
 
 set row_height [[lindex $::south_rows 0] getBBox]
