@@ -126,13 +126,14 @@ top-final: top-route
 TOP_ECO_CORES             := 12
 TOP_ECO_HOLD_MARGIN       := 10
 TOP_ECO_SLICE_HOLD_MARGIN := 30
+TOP_ECO_PORT_HOLD_MARGIN  := 20
 TOP_ECO_SETUP_MARGIN      := 10
-TOP_ECO_CLOCK_SLEW        := 75
+TOP_ECO_CLOCK_SLEW        := 55
 TOP_ECO_CLOCK_BUFFER      := BUFx12f_ASAP7_75t_L
 TOP_ECO_RESULTS           = $(TOP_BUILD)/results/asap7/tfu_top/eco
 TOP_ECO_SCRIPTS           = $(addprefix $(TOP_HOOKS)/,eco_read.tcl eco_repair.tcl eco_hold.tcl eco_clock.tcl \
   eco_route.tcl eco_report.tcl)
-TOP_KEY_ECO            = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLICE_HOLD_MARGIN) \
+TOP_KEY_ECO            = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLICE_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) \
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_BUFFER),$(TOP_ECO_SCRIPTS) \
   $(addprefix constraints/,tfu_top.sdc tfu_top_func.sdc tfu_top_shift.sdc))
 
@@ -143,6 +144,7 @@ TOP_ECO_RUN               = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_COR
 top_eco_repair = \
   ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) ECO_REPAIR="$(4)" ECO_CORNERS="$(5)" ECO_MODE=$(6) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLICE_HOLD_MARGIN=$(TOP_ECO_SLICE_HOLD_MARGIN) \
+  ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)

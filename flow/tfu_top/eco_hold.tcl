@@ -55,19 +55,94 @@ proc through_slice {path} {
   return 0
 }
 
+# The pins of a path's data part, endpoint first. A path's pin list runs
+# from the endpoint back through the launching register or slice pin and on
+# along the clock tree to the clock port; it is cut at the first register
+# or slice pin after the endpoint, which is kept.
+proc data_pins {path} {
+  set pins [[$path path] pins]
+  set data [list [lindex $pins 0]]
+  foreach pin [lrange $pins 1 end] {
+    lappend data $pin
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      break
+    }
+  }
+  return $data
+}
+
+# True when a path's data part starts at an input port
+proc from_port {path} {
+  return [[lindex [data_pins $path] end] is_top_level_port]
+}
+
+# Input pins on the worst hold path to a pin, nearest first, up to three,
+# leaving out the endpoint, slice pins and do-not-touch nets. When no delay
+# cell at the endpoint keeps its setup, one at such a pin delays only the
+# paths through it: on run 08 the result FIFO registers had hold from the
+# slices' result_data under DR-7's 30 ps (9.2 ps at FF once routed) while
+# the path from result_valid to the same pin had 42 ps of setup at SS.
+proc branch_loads {pin corners} {
+  # A path object lives only until the next path search, so the worst
+  # corner is found first and its path searched again.
+  set worst_corner ""
+  set worst_slack inf
+  foreach corner $corners {
+    foreach path [find_timing_paths -to $pin -corner $corner -path_delay min] {
+      if {[$path slack] < $worst_slack} {
+        set worst_slack [$path slack]
+        set worst_corner $corner
+      }
+    }
+  }
+  set loads {}
+  if {$worst_corner eq ""} {
+    return $loads
+  }
+  set worst [lindex [find_timing_paths -to $pin -corner $worst_corner -path_delay min] 0]
+  foreach path_pin [lrange [data_pins $worst] 1 end] {
+    if {[llength $loads] >= 3} {
+      break
+    }
+    if {[$path_pin is_top_level_port] || ![$path_pin is_load]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $path_pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getNet] isDoNotTouch]} {
+      continue
+    }
+    lappend loads [get_full_name $path_pin]
+  }
+  return $loads
+}
+
 # Endpoints below their margin at any loaded corner, worst first, each with
 # its margin. Paths into or out of a slice get the slice margin, which
-# holds the margin of DR-7 for flat timing.
-proc hold_endpoints {margin slice_margin corners} {
+# holds the margin of DR-7 for flat timing. Paths from an input port get
+# the port margin: on run 08 the whole-top route after the repair took at
+# least 11.9 ps of hold from lrb_in[130], and six lrb_in paths to the first
+# load-return stage ended at -1.9 ps at FF, which the 10 ps margin did not
+# cover; their setup at SS keeps 145 to 157 ps.
+proc hold_endpoints {margin slice_margin port_margin corners} {
   set worst {}
   foreach corner $corners {
     foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000000 \
-                    -endpoint_path_count 1 -slack_max [expr {max($margin, $slice_margin)}]] {
+                    -endpoint_path_count 1 -slack_max [expr {max($margin, $slice_margin, $port_margin)}]] {
       set name [get_full_name [$path pin]]
       set slack [expr {[$path slack] * 1e12}]
       set wanted $margin
       if {[llength [get_ports -quiet $name]] == 0 && [through_slice $path]} {
         set wanted $slice_margin
+      } elseif {[from_port $path]} {
+        set wanted [expr {max($margin, $port_margin)}]
       }
       if {$slack >= $wanted} {
         continue
@@ -83,16 +158,18 @@ proc hold_endpoints {margin slice_margin corners} {
 
 # In shift the functional data pins are not timed for setup, so the
 # repair there touches only the scan and reset pins.
-proc repair_hold_at_loads {hold_margin slice_margin setup_margin max_cells prefix} {
+proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max_cells prefix} {
   set corners $::eco_corners
   set inserted 0
   set conflicts {}
   set ports {}
   set skipped {}
   set failed {}
+  set untouchable {}
+  set on_branch 0
   set index 0
 
-  foreach entry [hold_endpoints $hold_margin $slice_margin $corners] {
+  foreach entry [hold_endpoints $hold_margin $slice_margin $port_margin $corners] {
     lassign $entry name margin
     if {[llength [get_ports -quiet $name]]} {
       lappend ports $name
@@ -104,29 +181,56 @@ proc repair_hold_at_loads {hold_margin slice_margin setup_margin max_cells prefi
       lappend skipped $name
       continue
     }
+    # The L1 return repeaters' nets are do-not-touch (lrb_place.tcl).
+    if {[[$iterm getNet] isDoNotTouch]} {
+      lappend untouchable $name
+      continue
+    }
     for {set step 0} {$step < $max_cells} {incr step} {
       set hold [pin_slack $pin min $corners]
       if {$hold >= $margin} {
         break
       }
-      lassign [$iterm getAvgXY] found x y
       set kept 0
-      foreach cell $::eco_delay_cells {
-        incr index
-        insert_buffer -buffer_cell $cell -load_pins [list $name] \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-        set delay [pin_driver $iterm]
-        if {$delay eq "NULL" || ![string match ${prefix}_* [$delay getName]]} {
-          lappend failed $name
+      set loads [list $name]
+      for {set candidate 0} {$candidate < [llength $loads]} {incr candidate} {
+        set load [lindex $loads $candidate]
+        set load_iterm [sta::sta_to_db_pin [get_pins $load]]
+        if {[[$load_iterm getNet] isDoNotTouch]} {
+          continue
+        }
+        lassign [$load_iterm getAvgXY] found x y
+        foreach cell $::eco_delay_cells {
+          incr index
+          # The cell is known by the pin's new driver, not by its name: in a
+          # kept module (the result FIFOs) the name gets the module's path.
+          set before [pin_driver $load_iterm]
+          insert_buffer -buffer_cell $cell -load_pins [list $load] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+          set delay [pin_driver $load_iterm]
+          if {$delay eq "NULL" || $delay eq $before || [[$delay getMaster] getName] ne $cell} {
+            lappend failed $load
+            break
+          }
+          if {[pin_slack $pin max $corners] >= $setup_margin && [pin_slack $pin min $corners] > $hold} {
+            set kept 1
+            incr inserted
+            if {$load ne $name} {
+              incr on_branch
+            }
+            break
+          }
+          remove_delay_cell $delay $load_iterm
+        }
+        if {$kept} {
           break
         }
-        if {[pin_slack $pin max $corners] >= $setup_margin && [pin_slack $pin min $corners] > $hold} {
-          set kept 1
-          incr inserted
-          break
+        # The branch pins are looked up only when no delay cell at the
+        # endpoint itself was kept.
+        if {$candidate == 0} {
+          lappend loads {*}[branch_loads $pin $corners]
         }
-        remove_delay_cell $delay $iterm
       }
       if {!$kept} {
         lappend conflicts [format "%s hold %.1f ps setup %.1f ps" $name $hold [pin_slack $pin max $corners]]
@@ -135,7 +239,7 @@ proc repair_hold_at_loads {hold_margin slice_margin setup_margin max_cells prefi
     }
   }
 
-  puts "ECO delay cells at loads: $inserted"
+  puts "ECO delay cells at loads: $inserted, $on_branch of them on a branch of the path"
   puts "ECO hold endpoints left under the margin (no cell kept setup and gained hold): [llength $conflicts]"
   foreach line [lrange $conflicts 0 19] {
     puts "  $line"
@@ -148,5 +252,8 @@ proc repair_hold_at_loads {hold_margin slice_margin setup_margin max_cells prefi
   }
   if {[llength $ports]} {
     puts "ECO hold misses at ports, not repaired: [llength $ports] [lrange $ports 0 9]"
+  }
+  if {[llength $untouchable]} {
+    puts "ECO hold misses on do-not-touch nets, not repaired: [llength $untouchable] [lrange $untouchable 0 9]"
   }
 }

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 set block [ord::get_db_block]
 
 proc count_hold_buffers {} {
-  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]
+  llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] {(^|/)hold}]
 }
 
 report_eco_slack before
@@ -82,7 +82,8 @@ if {"hold" in $repair} {
   # 15 to 19 ps for BUFx2. The platform bars the HB cells with the other
   # fractional drives (*xp*).
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-  repair_hold_at_loads $::env(ECO_HOLD_MARGIN) $::env(ECO_SLICE_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 6 \
+  repair_hold_at_loads $::env(ECO_HOLD_MARGIN) $::env(ECO_SLICE_HOLD_MARGIN) $::env(ECO_PORT_HOLD_MARGIN) \
+    $::env(ECO_SETUP_MARGIN) 6 \
     hold_$::env(ECO_OUTPUT)
 }
 puts "ECO $repair repair: [expr {[clock seconds] - $start}] s"
