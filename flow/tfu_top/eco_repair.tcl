@@ -49,12 +49,66 @@ set_dont_use $::env(DONT_USE_CELLS)
 # global route is active beside this source.
 est::set_parasitics_src placement
 
+# The L1 return runs (lrb_place.tcl) are do-not-touch, so the slew repair
+# leaves them. On run 09's global routes the runs from the north edge strip
+# into the channel between slices 1 and 2 reached up to 444 ps at the
+# channel repeater for the bits whose pins lie farthest east (about 95 um
+# along the strip and 110 um down the channel). A run whose far end has an
+# edge over the limit at SS gets a third repeater where it turns from the
+# strip into the channel, so that each part is about 100 um.
+proc split_slow_l1_runs {limit} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set vdd    [$block findNet VDD]
+  set vss    [$block findNet VSS]
+  set turn_y [expr {[[[$block findInst u_slice_2] getBBox] yMax] + [$block getDbUnitsPerMicron]}]
+  set found 0
+  set split 0
+  for {set bit 0} {$bit < 128} {incr bit} {
+    set channel_buffer [$block findInst l1_ret_channel_buffer_$bit]
+    if {$channel_buffer eq "NULL"} {
+      continue
+    }
+    incr found
+    set slew [get_property [get_pins l1_ret_channel_buffer_$bit/A] slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set input [$channel_buffer findITerm A]
+    set run [$input getNet]
+    set turn [odb::dbInst_create $block $master l1_ret_turn_buffer_$bit]
+    set down [odb::dbNet_create $block l1_ret_down_channel_$bit]
+    $channel_buffer setDoNotTouch 0
+    $run setDoNotTouch 0
+    $input disconnect
+    [$turn findITerm A] connect $run
+    [$turn findITerm Y] connect $down
+    $input connect $down
+    [$turn findITerm VDD] connect $vdd
+    [$turn findITerm VSS] connect $vss
+    lassign [$channel_buffer getLocation] x y
+    $turn setLocation $x $turn_y
+    $turn setPlacementStatus PLACED
+    foreach object [list $channel_buffer $run $turn $down] {
+      $object setDoNotTouch 1
+    }
+    puts [format "ECO L1 return run %3d: %.1f ps at the channel repeater, repeater added at the turn" $bit $slew]
+    incr split
+  }
+  if {$found != 0 && $found != 128} {
+    utl::error FLW 981 "$found of 128 L1 return channel repeaters found"
+  }
+  puts "ECO L1 return runs split at the turn into the channel: $split of $found (edge over $limit ps at SS)"
+}
+
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
 # The slew repair runs before the setup repair as well as after it: on
 # run 08 a setup repair with none before it in the session crashed in its
 # buffer removal (signal 11 in GlobalRouter::getPinGridPositions).
 if {"slew" in $repair} {
+  # The limit is the slew repair's own: 320 ps less its 20% margin.
+  split_slow_l1_runs 256
   repair_design -slew_margin 20 -cap_margin 20
 }
 if {"clock" in $repair} {
