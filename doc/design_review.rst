@@ -54,8 +54,10 @@ specification carries, and the test or run that covers it. A run marked
                                                                                                             run 07 +0.9 ps on the views with the
                                                                                                             earliest clock-to-output at FF, run 08
                                                                                                             +9.2 ps with 30 ps held on slice paths
-                                                                                                            by the repair stage; failed by the
-                                                                                                            script under 30 ps; margin *open*
+                                                                                                            by the repair stage, run 09 +6.4 ps
+                                                                                                            with delay cells on path branches;
+                                                                                                            failed by the script under 30 ps;
+                                                                                                            margin *open*
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
                     own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 and
                                                                 re-derived after the first IR runs.         its rebuild (limit 0.5%); top run 05

@@ -73,6 +73,13 @@ measure the figure.
    top run 08           tfu_top    route         -62.0       -            -          -         0      -
    top run 08 eco       tfu_top    ECO           -169.9      -            -1.9       -         0      -
    top run 08           tfu_top    sign-off      -169.9      -678         -1.9       -         0      6,591.3
+   top run 09 try 1     tfu_top    global route  -11.2       -37.8        -14.1      0         -      -
+   top run 09           tfu_top    placement     -144.3      -8,328       -          -         -      -
+   top run 09           tfu_top    clock tree    -157.8      -            -0.3       -         -      -
+   top run 09           tfu_top    global route  +6.1        0            -13.7      0         -      -
+   top run 09           tfu_top    route         -39.9       -            -          -         0      -
+   top run 09 eco       tfu_top    ECO           -128.0      -            -10.1      -         0      -
+   top run 09           tfu_top    sign-off      -128.0      -691         -10.1      -         0      6,565.9
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -152,4 +159,11 @@ runs the clock-leaf repair on the global routes. Its rows read as run
 repair stage is one round that routes the whole top again, and the
 sign-off's DRC column counts the routing check's markers (the deck found
 none in its 451 windows either).
+
+Top run 09 (record 09) keeps each L1 return input run in the channel
+between slices 1 and 2 with repeaters of its own, and widens the repair
+stage's hold margins at input ports and on branches of the path. Its rows
+read as run 08's. Its first try, with the second repeater in the spine
+under each pin, was stopped 25 minutes into detailed routing; its global
+route row is the stage's own read.
 
