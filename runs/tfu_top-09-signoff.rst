@@ -232,7 +232,16 @@ the L1 return repeaters and the block return registers' delay cells
 stand. Routing, the deck's DRC (0 markers), LVS, port register skew,
 gate-level MBIST and scan, equivalence, crossings and the mutants pass.
 The remaining rows were brought to this run's figures and an IR row was
-added.
+added. A sign-off of the timing, electrical, clock and IR checks alone
+(``--only slack,electrical,clocks,ir``, output folder of its own) then
+read clocks as passed and each remaining miss as open under its row:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        56 of 63 items passed
+   OPEN  ir           0 of 2 items passed
+   PASS  clocks       24 of 24 items passed
 
 .. table:: Sign-off misses, runs 08 and 09
 
