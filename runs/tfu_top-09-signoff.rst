@@ -278,7 +278,13 @@ parasitics fails on the same setup miss (-146.8 ps at SS) and hold
 (-10.1 ps at FF), and boundary hold through the slice pins fell to 19.1
 ps at SS and 6.4 ps at FF (run 08: 34.5 and 9.2 ps) against DR-7's 30 ps.
 The 21 delay cells that the hold repair put on branches of paths did not
-lift it; which paths set it now was not read.
+lift it; which paths set it now was not read. The script ended with 1
+passed and 11 failed (run 08: 2 passed, 7 failed):
+
+.. code-block:: text
+
+   FAIL func  SS setup WNS   -146.8 ps TNS    -1275.4 ps, hold WNS    16.2 ps TNS       0.0 ps, boundary hold 19.1 ps
+   FAIL func  FF setup WNS     33.5 ps TNS        0.0 ps, hold WNS   -10.1 ps TNS     -30.9 ps, boundary hold 6.4 ps
 
 9. Open and next
 ================
