@@ -86,13 +86,16 @@ channel between slices 1 and 2.
    ===================================  ==================  ==================
    placement                            -144.4 (-8,357)     -144.3 (-8,328)
    tree, placement estimate             -155.7              -157.8
-   global route, before repair          -67.1               -10.1
+   global route, before repair          -107.9              -10.1
    setup repair, 20 ps margin           +20.0               +21.2
    hold repair, regions                 +4.6 (0)            +6.1 (0)
    ===================================  ==================  ==================
 
-Figures are WNS in ps, with TNS in ps in brackets where it was read. The
-hold repair at the tree added 6,937 buffers (run 08: 7,830) and the one at
+Figures are WNS in ps, with TNS in ps in brackets where it was read; the
+row before repair is the setup repair's first read in the functional mode
+(252 endpoints under 0 in run 09, 364 in run 08). Commit ``c047e96``'s
+message gives -67.1 ps for run 08 there, which is the read of the flow's
+own SDC with ``test_mode`` free. The hold repair at the tree added 6,937 buffers (run 08: 7,830) and the one at
 global route 824 (run 08: 643). The clock-leaf repair at 50 ps buffered
 three leaves (128.9, 105.3 and 50.5 ps before). The global route had no
 overflow (926,825 um).
