@@ -115,7 +115,8 @@ top-final: top-route
 # is a session in one mode (eco_repair.tcl), on the parasitics extracted
 # after the last route. A route step (eco_route.tcl) routes the nets that
 # the repairs changed, holds every other wire, and extracts the parasitics
-# for the next step. A round buffers clock leaves with slow edges
+# for the next step. A round adds an M6 band pair along the spine's centre
+# (eco_grid.tcl), buffers clock leaves with slow edges
 # (eco_clock.tcl), repairs setup and slew at SS, then hold in the
 # functional mode and in shift at FF with SS loaded, with delay cells at
 # the failing pins (eco_hold.tcl), and routes. Run 07's two rounds held the
@@ -132,7 +133,7 @@ TOP_ECO_CLOCK_SLEW        := 55
 TOP_ECO_CLOCK_BUFFER      := BUFx12f_ASAP7_75t_L
 TOP_ECO_RESULTS           = $(TOP_BUILD)/results/asap7/tfu_top/eco
 TOP_ECO_SCRIPTS           = $(addprefix $(TOP_HOOKS)/,eco_read.tcl eco_repair.tcl eco_hold.tcl eco_clock.tcl \
-  eco_route.tcl eco_report.tcl)
+  eco_route.tcl eco_report.tcl eco_grid.tcl geometry.tcl)
 TOP_KEY_ECO            = $(call top_key,$(TOP_KEY_FINAL) $(TOP_ECO_CORES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLICE_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) \
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_BUFFER),$(TOP_ECO_SCRIPTS) \
   $(addprefix constraints/,tfu_top.sdc tfu_top_func.sdc tfu_top_shift.sdc))
@@ -181,7 +182,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_0.spef && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
-	  $(call top_eco_round,6_eco_0,$(TOP_ECO_LAST),clock setup slew,1) && \
+	  $(call top_eco_round,6_eco_0,$(TOP_ECO_LAST),grid clock setup slew,1) && \
 	  cp $(TOP_ECO_RESULTS)/$(TOP_ECO_LAST).odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(call top_eco_report,func,slow) && \
 	  $(call top_eco_report,shift,slow) && \

@@ -11,6 +11,12 @@
 
 set eco_delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 
+# Delay of each delay cell at SS per ps of input edge: the slope of its
+# Liberty table between 40 and 320 ps of input transition at a light load
+# (0.72 fF, falling output, the slower), times the late derate of 1.05.
+set eco_delay_slope {HB4xp67_ASAP7_75t_R 0.33 HB3xp67_ASAP7_75t_R 0.29 HB2xp67_ASAP7_75t_R 0.24
+                     HB1xp67_ASAP7_75t_R 0.15}
+
 # Worst slack at one pin, in ps
 proc pin_slack {pin side corners} {
   set worst inf
@@ -21,6 +27,67 @@ proc pin_slack {pin side corners} {
   }
   return $worst
 }
+
+# Worst setup slack of the paths through one pin, in ps
+proc through_slack {pin corners} {
+  set worst inf
+  foreach corner $corners {
+    foreach path [find_timing_paths -through $pin -corner $corner -path_delay max] {
+      set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+# Latest arrival and slowest edge at one pin, in ps, over the loaded corners
+proc pin_late {pin} {
+  list [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}] \
+       [get_property $pin slew_max]
+}
+
+# Driver pin of the net on one pin, or nothing when a port drives it
+proc net_driver {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+# What the estimate may leave out when a delay cell goes in front of a load
+# pin, in ps at SS, added to the setup margin that the cell must keep.
+# First, the cell stands at the pin, and the wire in front of it was read on
+# the extraction, which the estimate of the changed net replaces: the
+# arrival and the edge that the pin had against those at the cell's input,
+# the edge times the cell's slope. Second, a routed net can come out
+# slower than its estimate: on run 09's routed base, of the 4,328 nets with
+# one load 40 um or more from the driver, the routed edge at the load was
+# at the median 1.02 to 1.13 times the estimate's, and at the 90th
+# percentile 1.25 to 1.70 times, by length. So 60% more of the estimate's
+# wire delay in front of the cell and of its edge there, times the slope,
+# is allowed. On run 09 a delay cell at sample_data[35], 158 um from its
+# driver, read +63 ps of setup on the estimate (edge 171 ps) and -43.1 ps
+# once routed (edge 319 ps); both parts come to 67 ps there.
+proc estimate_error {before cell} {
+  lassign $before arrival slew
+  set input [get_pins [$cell getName]/A]
+  lassign [pin_late $input] arrival_now slew_now
+  set slope [dict get $::eco_delay_slope [[$cell getMaster] getName]]
+  set error [expr {max(0.0, $arrival - $arrival_now) + $slope * max(0.0, $slew - $slew_now)}]
+  # A net driven by a port has no driver pin to read: its wire part is
+  # left out and counted.
+  set wire 0.0
+  set driver [net_driver $input]
+  if {$driver ne ""} {
+    set wire [expr {max(0.0, $arrival_now - [lindex [pin_late $driver] 0])}]
+  } else {
+    incr ::eco_port_driven
+  }
+  expr {$error + 0.6 * ($wire + $slope * $slew_now)}
+}
+set eco_port_driven 0
 
 # Driver of the net on one instance pin
 proc pin_driver {iterm} {
@@ -167,6 +234,7 @@ proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max
   set failed {}
   set untouchable {}
   set on_branch 0
+  set corrected 0
   set index 0
 
   foreach entry [hold_endpoints $hold_margin $slice_margin $port_margin $corners] {
@@ -181,15 +249,16 @@ proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max
       lappend skipped $name
       continue
     }
-    # The L1 return runs are do-not-touch (lrb_place.tcl), so that no repair
-    # moves their repeaters. A delay cell at the register's own pin moves
-    # none: on run 09 nine of them had hold at FF under the 20 ps port margin
-    # (return_data[109] at -6.2 ps), with over 90 ps of setup at SS.
-    set untouched_net ""
+    # The L1 return runs are do-not-touch (lrb_place.tcl) and get no delay
+    # cell. On run 09 this repair read nine of their registers under the
+    # 20 ps port margin at FF (return_data[109] at -6.2 ps), with the runs
+    # that the first step had split read as bare pins (see eco_read.tcl),
+    # and put a delay cell at each register's pin. Once routed, the block
+    # return registers without a cell kept 58.4 ps of hold at FF and more,
+    # and the cells took setup to -128.0 ps at SS.
     if {[[$iterm getNet] isDoNotTouch]} {
-      set untouched_net [$iterm getNet]
-      $untouched_net setDoNotTouch 0
       lappend untouchable $name
+      continue
     }
     for {set step 0} {$step < $max_cells} {incr step} {
       set hold [pin_slack $pin min $corners]
@@ -205,6 +274,7 @@ proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max
           continue
         }
         lassign [$load_iterm getAvgXY] found x y
+        set late [pin_late [get_pins $load]]
         foreach cell $::eco_delay_cells {
           incr index
           # The cell is known by the pin's new driver, not by its name: in a
@@ -218,7 +288,18 @@ proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max
             lappend failed $load
             break
           }
-          if {[pin_slack $pin max $corners] >= $setup_margin && [pin_slack $pin min $corners] > $hold} {
+          # A cell on a branch of the path delays every path through that
+          # pin, so their worst setup is read.
+          if {$load eq $name} {
+            set setup [pin_slack $pin max $corners]
+          } else {
+            set setup [through_slack [get_pins $load] $corners]
+          }
+          set error [estimate_error $late $delay]
+          if {$setup >= $setup_margin && $setup - $error < $setup_margin} {
+            incr corrected
+          }
+          if {$setup - $error >= $setup_margin && [pin_slack $pin min $corners] > $hold} {
             set kept 1
             incr inserted
             if {$load ne $name} {
@@ -242,14 +323,12 @@ proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max
         break
       }
     }
-    if {$untouched_net ne ""} {
-      $untouched_net setDoNotTouch 1
-    }
   }
 
   puts "ECO delay cells at loads: $inserted, $on_branch of them on a branch of the path"
+  puts "ECO delay cell trials refused for the estimate's error and allowance: $corrected ($::eco_port_driven judged without the wire part, on nets driven by a port)"
   puts "ECO hold endpoints left under the margin (no cell kept setup and gained hold): [llength $conflicts]"
-  foreach line [lrange $conflicts 0 19] {
+  foreach line $conflicts {
     puts "  $line"
   }
   if {[llength $failed]} {
@@ -262,6 +341,6 @@ proc repair_hold_at_loads {hold_margin slice_margin port_margin setup_margin max
     puts "ECO hold misses at ports, not repaired: [llength $ports] [lrange $ports 0 9]"
   }
   if {[llength $untouchable]} {
-    puts "ECO hold misses on do-not-touch nets, repaired at the load pin: [llength $untouchable] [lrange $untouchable 0 9]"
+    puts "ECO hold misses on do-not-touch nets, not repaired: [llength $untouchable] $untouchable"
   }
 }

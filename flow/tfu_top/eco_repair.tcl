@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] eco_read.tcl]
 source [file join [file dirname [info script]] eco_hold.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] eco_grid.tcl]
 
 set block [ord::get_db_block]
 
@@ -55,54 +56,94 @@ est::set_parasitics_src placement
 # channel repeater for the bits whose pins lie farthest east (about 95 um
 # along the strip and 110 um down the channel). A run whose far end has an
 # edge over the limit at SS gets a third repeater where it turns from the
-# strip into the channel, so that each part is about 100 um.
+# strip into the channel, so that each part is about 100 um. The last run,
+# from the channel repeater down to the block return register in the
+# spine (about 130 um), ended with up to 327.4 ps at the register on run
+# 09's routed layout, where return_data[77] missed setup by 28.8 ps (84.3
+# ps of setup time and 107.8 ps of wire); such a run gets a repeater
+# halfway down.
+
+# Repeater of master $master at ($x, $y) um in front of the do-not-touch
+# load $load of an L1 return run; the load's instance keeps its own mark.
+proc split_l1_run {load master name net_name x y} {
+  set block [ord::get_db_block]
+  set run [$load getNet]
+  set load_inst [$load getInst]
+  set load_mark [$load_inst isDoNotTouch]
+  set repeater [odb::dbInst_create $block $master $name]
+  set part [odb::dbNet_create $block $net_name]
+  $load_inst setDoNotTouch 0
+  $run setDoNotTouch 0
+  $load disconnect
+  [$repeater findITerm A] connect $run
+  [$repeater findITerm Y] connect $part
+  $load connect $part
+  [$repeater findITerm VDD] connect [$block findNet VDD]
+  [$repeater findITerm VSS] connect [$block findNet VSS]
+  $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $repeater setPlacementStatus PLACED
+  foreach object [list $run $repeater $part] {
+    $object setDoNotTouch 1
+  }
+  $load_inst setDoNotTouch $load_mark
+}
+
 proc split_slow_l1_runs {limit} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set vdd    [$block findNet VDD]
-  set vss    [$block findNet VSS]
-  set turn_y [expr {[[[$block findInst u_slice_2] getBBox] yMax] + [$block getDbUnitsPerMicron]}]
+  set db     [ord::get_db]
+  set turn_y [ord::dbu_to_microns [expr {[[[$block findInst u_slice_2] getBBox] yMax] + [$block getDbUnitsPerMicron]}]]
   set found 0
-  set split 0
+  set turns 0
+  set tails 0
   for {set bit 0} {$bit < 128} {incr bit} {
     set channel_buffer [$block findInst l1_ret_channel_buffer_$bit]
     if {$channel_buffer eq "NULL"} {
       continue
     }
     incr found
-    set slew [get_property [get_pins l1_ret_channel_buffer_$bit/A] slew_max]
-    if {$slew <= $limit} {
-      continue
-    }
-    set input [$channel_buffer findITerm A]
-    set run [$input getNet]
-    set turn [odb::dbInst_create $block $master l1_ret_turn_buffer_$bit]
-    set down [odb::dbNet_create $block l1_ret_down_channel_$bit]
-    $channel_buffer setDoNotTouch 0
-    $run setDoNotTouch 0
-    $input disconnect
-    [$turn findITerm A] connect $run
-    [$turn findITerm Y] connect $down
-    $input connect $down
-    [$turn findITerm VDD] connect $vdd
-    [$turn findITerm VSS] connect $vss
     lassign [$channel_buffer getLocation] x y
-    $turn setLocation $x $turn_y
-    $turn setPlacementStatus PLACED
-    foreach object [list $channel_buffer $run $turn $down] {
-      $object setDoNotTouch 1
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+
+    # Both edges are read on the routed wires before either split.
+    set input_slew [get_property [get_pins l1_ret_channel_buffer_$bit/A] slew_max]
+    set register {}
+    foreach iterm [[[$channel_buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set register $iterm
+      }
     }
-    puts [format "ECO L1 return run %3d: %.1f ps at the channel repeater, repeater added at the turn" $bit $slew]
-    incr split
+    if {$register eq ""} {
+      utl::error FLW 982 "l1_ret_channel_buffer_$bit drives no load"
+    }
+    set register_name [[$register getInst] getName]/[[$register getMTerm] getName]
+    set register_slew [get_property [get_pins $register_name] slew_max]
+
+    if {$input_slew > $limit} {
+      split_l1_run [$channel_buffer findITerm A] [$db findMaster BUFx16f_ASAP7_75t_L] \
+        l1_ret_turn_buffer_$bit l1_ret_down_channel_$bit $x $turn_y
+      puts [format "ECO L1 return run %3d: %.1f ps at the channel repeater, repeater added at the turn" $bit $input_slew]
+      incr turns
+    }
+    if {$register_slew > $limit} {
+      lassign [[$register getInst] getLocation] register_x register_y
+      split_l1_run $register [$db findMaster BUFx12f_ASAP7_75t_L] \
+        l1_ret_tail_buffer_$bit l1_ret_tail_$bit $x [expr {($y + [ord::dbu_to_microns $register_y]) / 2}]
+      puts [format "ECO L1 return run %3d: %.1f ps at %s, repeater added halfway down" $bit $register_slew $register_name]
+      incr tails
+    }
   }
   if {$found != 0 && $found != 128} {
     utl::error FLW 981 "$found of 128 L1 return channel repeaters found"
   }
-  puts "ECO L1 return runs split at the turn into the channel: $split of $found (edge over $limit ps at SS)"
+  puts "ECO L1 return runs split at the turn into the channel: $turns of $found, halfway to the register: $tails (edge over $limit ps at SS)"
 }
 
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
+if {"grid" in $repair} {
+  add_spine_centre_band
+}
 # The slew repair runs before the setup repair as well as after it: on
 # run 08 a setup repair with none before it in the session crashed in its
 # buffer removal (signal 11 in GlobalRouter::getPinGridPositions).
@@ -180,10 +221,12 @@ check_placement -verbose
 set masters {}
 set nets {}
 set changed {}
+set estimated $changed_nets
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}
       && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
     dict set nets $net 1
+    dict set estimated [$net getName] 1
   }
 }
 foreach inst [$block getInsts] {
@@ -204,9 +247,20 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets $net 1
+      if {$kind ne "resized"} {
+        dict set estimated [$net getName] 1
+      }
     }
   }
 }
+
+# Nets that the next session reads on the estimate (eco_read.tcl): those
+# whose pins changed here or in a session before, and those on new and
+# moved cells. A resized cell keeps its wires.
+set stream [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_changed.txt w]
+puts $stream [join [lsort [dict keys $estimated]] "\n"]
+close $stream
+puts "ECO nets changed since the extraction: [dict size $estimated]"
 dict for {kind count} $masters {
   puts [format "ECO cells %-8s %-28s %5d" {*}$kind $count]
 }
