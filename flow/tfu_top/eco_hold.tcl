@@ -197,7 +197,11 @@ proc branch_loads {pin corners} {
 # the port margin: on run 08 the whole-top route after the repair took at
 # least 11.9 ps of hold from lrb_in[130], and six lrb_in paths to the first
 # load-return stage ended at -1.9 ps at FF, which the 10 ps margin did not
-# cover; their setup at SS keeps 145 to 157 ps.
+# cover; their setup at SS keeps 145 to 157 ps. On run 10 the route took
+# 42.3 ps from lrb_in[201] (+22.9 ps on the extraction, -19.4 ps after the
+# route, the port buffer's net drawn with 12.2 fF instead of 23.0 fF), and
+# its ten largest losses of hold, 26 to 42 ps, were all lrb_in first-stage
+# registers, so the port margin is 50 ps.
 proc hold_endpoints {margin slice_margin port_margin corners} {
   set worst {}
   foreach corner $corners {

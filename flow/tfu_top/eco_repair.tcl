@@ -61,7 +61,10 @@ est::set_parasitics_src placement
 # spine (about 130 um), ended with up to 327.4 ps at the register on run
 # 09's routed layout, where return_data[77] missed setup by 28.8 ps (84.3
 # ps of setup time and 107.8 ps of wire); such a run gets a repeater
-# halfway down.
+# halfway down. Its limit is the register's setup time rather than the
+# slew limit: on run 10, return_data[112] missed setup by 17.9 ps with a
+# 216.0 ps edge at the register, under the 256 ps limit, and 52.4 ps of
+# setup time (about 30 ps behind a sharp edge), so the tail limit is 200 ps.
 
 # Repeater of master $master at ($x, $y) um in front of the do-not-touch
 # load $load of an L1 return run; the load's instance keeps its own mark.
@@ -88,7 +91,7 @@ proc split_l1_run {load master name net_name x y} {
   $load_inst setDoNotTouch $load_mark
 }
 
-proc split_slow_l1_runs {limit} {
+proc split_slow_l1_runs {limit tail_limit} {
   set block  [ord::get_db_block]
   set db     [ord::get_db]
   set turn_y [ord::dbu_to_microns [expr {[[[$block findInst u_slice_2] getBBox] yMax] + [$block getDbUnitsPerMicron]}]]
@@ -125,7 +128,7 @@ proc split_slow_l1_runs {limit} {
       puts [format "ECO L1 return run %3d: %.1f ps at the channel repeater, repeater added at the turn" $bit $input_slew]
       incr turns
     }
-    if {$register_slew > $limit} {
+    if {$register_slew > $tail_limit} {
       lassign [[$register getInst] getLocation] register_x register_y
       split_l1_run $register [$db findMaster BUFx12f_ASAP7_75t_L] \
         l1_ret_tail_buffer_$bit l1_ret_tail_$bit $x [expr {($y + [ord::dbu_to_microns $register_y]) / 2}]
@@ -136,7 +139,7 @@ proc split_slow_l1_runs {limit} {
   if {$found != 0 && $found != 128} {
     utl::error FLW 981 "$found of 128 L1 return channel repeaters found"
   }
-  puts "ECO L1 return runs split at the turn into the channel: $turns of $found, halfway to the register: $tails (edge over $limit ps at SS)"
+  puts "ECO L1 return runs split at the turn into the channel: $turns of $found (edge over $limit ps at SS), halfway to the register: $tails (over $tail_limit ps)"
 }
 
 set repair $::env(ECO_REPAIR)
@@ -149,7 +152,7 @@ if {"grid" in $repair} {
 # buffer removal (signal 11 in GlobalRouter::getPinGridPositions).
 if {"slew" in $repair} {
   # The limit is the slew repair's own: 320 ps less its 20% margin.
-  split_slow_l1_runs 256
+  split_slow_l1_runs 256 200
   repair_design -slew_margin 20 -cap_margin 20
 }
 if {"clock" in $repair} {
