@@ -55,14 +55,16 @@ specification carries, and the test or run that covers it. A run marked
                                                                                                             earliest clock-to-output at FF, run 08
                                                                                                             +9.2 ps with 30 ps held on slice paths
                                                                                                             by the repair stage, run 09 +6.4 ps
-                                                                                                            with delay cells on path branches;
-                                                                                                            failed by the script under 30 ps;
-                                                                                                            margin *open*
+                                                                                                            with delay cells on path branches,
+                                                                                                            run 10 +8.1 ps; failed by the script
+                                                                                                            under 30 ps; margin *open*
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
                     own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 and
                                                                 re-derived after the first IR runs.         its rebuild (limit 0.5%); top run 05
-                                                                                                            16.5% VDD, 16.6% VSS in the channels
-                                                                                                            (limit 1.9%), *open*
+                                                                                                            16.5% VDD, 16.6% VSS in the channels,
+                                                                                                            run 10 1.08% VDD, 1.19% VSS (limit
+                                                                                                            1.9%); ``make check-targets`` on run
+                                                                                                            10: sum 1.35% and 1.45% (limit 2.4%)
    DR-9   minor     The latency count left out a register,      Edge table with both FIFOs bypassed: the    bench ``test=workload``:
                     so ``res_valid`` came after edge 11.        result is taken at edge 10.                 ``hit_latency_cycles`` at most 12
    DR-10  minor     The early SRAM clock was sized for 775      Offset sized from the 50 ps hold at FF,     slice sign-off of run 06 and of its

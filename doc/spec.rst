@@ -570,6 +570,8 @@ side by side in pairs.
    M5      vertical    0.12 um   2.7 um       spine, channels and edge strips
    M6      horizontal  0.544 um  one band     2 um inside each spine edge, middle of
                                               the north and south edge strips
+   M6      horizontal  0.544 um  one band     along the spine's centre, added by the
+                                              repair stage
    M6      horizontal  0.288 um  10.8 um      one piece across each channel and the
                                               east and west edge strips
    M7      vertical    0.544 um  10.8 um      whole die, with one more strap in every
@@ -587,10 +589,16 @@ lies under its pads, and the three pairs between the columns lie outside
 them, so each bump feeds only the strap of its own net. M7 is shared with
 the signals that cross the slices and keeps 10.8 um.
 
-The spine has M6 only in its two bands, so that every M6 track between them
-is left to the 512 load-return wires from end to end. Across the spine the
-M5 straps alone carry the rows' current to the bands, up to 28 um, which
-sets their pitch. In the channels and the east and west edge strips the M6
+The floorplan's grid gives the spine M6 only in its two bands, so that
+every M6 track between them is left to the 512 load-return wires from end
+to end. Across the spine the M5 straps alone then carry the rows' current
+to the bands, up to 28 um, which sets their pitch. With that grid, run 09's
+repaired layout dropped 1.91% (VDD) and 1.95% (VSS) at the spine's centre,
+over the top's 1.9%. The repair stage therefore adds a third band pair
+along the spine's centre (``flow/tfu_top/eco_grid.tcl``): a copy of the
+lower band with its M5-M6 and M6-M7 vias, 1.5 um of the spine's 60 um of
+M6 tracks, drawn before the stage routes every net again. The longest M5
+run across the spine is then 14 um. In the channels and the east and west edge strips the M6
 pieces join the M5 straps to the M7 straps above, and take less than a tenth
 of a channel's M6 tracks. Vias between M6 and M7 are drawn at a cut pitch of
 0.34 by 0.08 um and those between M8 and M9 at 0.114 um, which the kit's rule
@@ -675,12 +683,24 @@ half-perimeter wire length), so the two placed rows differ only in the grid.
    run 05 placed                this grid   0.95%   1.04%   VDD at the first load-return stage
                                                             (100.6, 243.3), VSS at slice 3's
                                                             pins
+   run 09 repaired, sign-off    this grid   1.91%   1.95%   spine's centre (224.9, 243.8)
+   run 09 repaired cells        with the    1.09%   1.18%   VDD in the middle channel
+                                centre                      (227.0, 375.6), VSS at the first
+                                band                        load-return stage (99.8, 256.5)
+   run 10 repaired, sign-off    with the    1.08%   1.19%   first load-return stage
+                                centre                      (99.8, 256.8 and 256.5)
+                                band
    ===========================  ==========  ======  ======  ===================================
 
 On run 05's routed cells the M6 pieces alone left 2.53% (VDD) in the middle
 of the spine. The denser M8 and M9 straps brought this to 2.23%, with the
-slices' pins down from 1.41% to 0.92%, and M5 at 2.7 um then to 1.51%. No
-routed database of this grid has been signed off yet.
+slices' pins down from 1.41% to 0.92%, and M5 at 2.7 um then to 1.51%.
+Runs 06 to 09 were signed off on this grid, the last at 1.91% and 1.95%
+with the L1 return repeaters and the repair stage's delay cells by the
+spine's centre. The row "run 09 repaired cells" is ``make top-ir-placed``
+on a copy of run 09's repaired layout with the centre band added, and
+repeats sign-off's figures on the layout without it; run 10 is signed off
+with the band.
 
 11. Verification
 ================

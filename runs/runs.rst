@@ -80,6 +80,8 @@ measure the figure.
    top run 09           tfu_top    route         -39.9       -            -          -         0      -
    top run 09 eco       tfu_top    ECO           -128.0      -            -10.1      -         0      -
    top run 09           tfu_top    sign-off      -128.0      -691         -10.1      -         0      6,565.9
+   top run 10 eco       tfu_top    ECO           -17.9       -            -19.4      -         0      -
+   top run 10           tfu_top    sign-off      -17.9       -22          -19.4      -         0      6,569.5
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -166,4 +168,10 @@ stage's hold margins at input ports and on branches of the path. Its rows
 read as run 08's. Its first try, with the second repeater in the spine
 under each pin, was stopped 25 minutes into detailed routing; its global
 route row is the stage's own read.
+
+Top run 10 (record 10) repeats only run 09's repair stage, on run 09's
+routed base layout: its sessions read the nets that earlier sessions
+changed on the placement estimate, delay cells keep an allowance for the
+estimate's error, and the stage adds an M6 band pair along the spine's
+centre.
 

@@ -189,12 +189,20 @@ judged the cell on the placement estimate of the changed net, which reads
 such an edge far faster. Without the cell the data would reach the pin at
 about 1,386 ps, some 55 to 65 ps before the required time.
 
-The hold that the cell was to mend comes from the registers' clock: the
-block return registers are clocked 79 ps before the ports' reference at
-SS (565.5 against 644.9 ps) and 62 ps after it at FF (418.3 against 356.4
-ps, read on the first pass), so their input window is narrowed from both
-sides. The first try's global routes showed the same (about 89 ps early
-at SS).
+The hold that the cell was to mend was taken here at first for the
+registers' clock, read in the repair stage's session with both corners
+loaded (79 ps before the ports' reference at SS, 62 ps after it at FF).
+That reading was wrong. Read one corner a session on the final layout,
+the block return registers are clocked within 15 ps of the reference
+pin at both corners (643.9 to 659.9 against 644.9 ps at SS, 410.3 to 419.0
+against 409.2 ps at FF), and those without a delay cell keep 58.4 ps of
+hold at FF and more. The repair stage's hold session read the runs that
+its first step had split as bare pins, without wire, since they had lost
+their extraction and only the nets that a session changes itself get
+the placement estimate; that made the data 65 ps early at FF
+(``return_data[109]`` at -6.2 ps against +60.1 ps once the split runs are
+estimated). The repair of that reading is recorded with run 10
+(``runs/tfu_top-10-signoff.rst``).
 
 The other eight endpoints are ``u_request.sample_data[35]`` from
 ``req_data[35]`` (-43.1 ps), five ``lrb_in`` first-stage registers (-21.0
