@@ -82,6 +82,8 @@ measure the figure.
    top run 09           tfu_top    sign-off      -128.0      -691         -10.1      -         0      6,565.9
    top run 10 eco       tfu_top    ECO           -17.9       -            -19.4      -         0      -
    top run 10           tfu_top    sign-off      -17.9       -22          -19.4      -         0      6,569.5
+   top run 11 eco       tfu_top    ECO           -19.3       -            -3.2       -         0      -
+   top run 11           tfu_top    sign-off      -19.3       -174         -3.2       -         0      6,633.1
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -174,4 +176,8 @@ routed base layout: its sessions read the nets that earlier sessions
 changed on the placement estimate, delay cells keep an allowance for the
 estimate's error, and the stage adds an M6 band pair along the spine's
 centre.
+
+Top run 11 (record 11) repeats that repair stage with 50 ps of hold
+margin at the input ports and a repeater halfway down each L1 return run
+whose register's edge is over 200 ps.
 

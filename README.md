@@ -11,53 +11,56 @@ taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
-![routed top, run 10 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
+![routed top, run 11 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
 **DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
 **SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice, signed
 off again on commit `9e55272` with the slice testbench, which catches the
-last two surviving mutants). Run 10 of the top repeats run 09's repair
-stage on run 09's routed layout, with its sessions reading the nets that
-earlier sessions changed on the placement estimate (run 09 read them as
-bare pins) and an M6 band pair along the spine's centre. Its sign-off
-passes routing, the deck's DRC, LVS, IR drop (1.08% and 1.19%; run 09:
+last two surviving mutants). Runs 10 and 11 of the top repeat run 09's
+repair stage on run 09's routed layout, with its sessions reading the
+nets that earlier sessions changed on the placement estimate (run 09 read
+them as bare pins) and an M6 band pair along the spine's centre; run 11
+also holds 50 ps of hold margin at the input ports. Run 11's sign-off
+passes routing, the deck's DRC, LVS, IR drop (1.09% and 1.20%; run 09:
 1.91% and 1.95% against 1.9%), port register skew, clock pin slew,
 gate-level MBIST and scan, equivalence and the mutants. It fails setup
-(-17.9 ps at SS on 3 block return inputs; run 09: -128.0 ps on 16), hold
-(-19.4 ps at FF, -7.1 ps at SS, on `lrb_in[201]`, whose net the repair
-stage's route of the whole top drew shorter; run 09: -10.1 ps at FF on
-`line_base`) and slew (11 pins; run 09: 16), each listed in
-`signoff/pending` with its cause. `runs/tfu_top-10-signoff.rst` records
-the run and `runs/tfu_top-09-signoff.rst` run 09. Release 1.0
+(-19.3 ps at SS on 22 `lrb_in` first-stage registers behind stacked delay
+cells; run 10: -17.9 ps on 3 block return inputs; run 09: -128.0 ps on
+16), hold (-3.2 ps at FF on one result FIFO register; run 10: -19.4 ps on
+`lrb_in[201]`) and slew (13 pins; run 10: 11), each listed in
+`signoff/pending` with its cause, so its verdict is SIGNOFF OPEN, the
+top's first. `runs/tfu_top-11-signoff.rst`,
+`runs/tfu_top-10-signoff.rst` and `runs/tfu_top-09-signoff.rst` record
+the runs. Release 1.0
 (`doc/release.rst`) remains the layout of run 07, whose misses are listed
 there.
 
 ## Targets and results
 
 The requirements' targets are listed below against what has been measured,
-with the run that measured each. Run 10 of the top is run 09's routed
+with the run that measured each. Run 11 of the top is run 09's routed
 layout (flow of commits `c047e96` to `8a75901`, placement on, synthesis
 and floorplan of run 07) taken through the repair stage of commit
-`184b0f4`; its figures are those of the layout after the repair stage,
-which sign-off judges.
+`856e33f` (run 10: commit `184b0f4`); its figures are those of the
+layout after the repair stage, which sign-off judges.
 
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup -17.9 ps at SS (3 block return inputs; met at TT and FF) | sign-off of `tfu_top` run 10 |
-| hold at FF | met | slice +1.1 ps; top -19.4 ps at FF, -12.2 ps at TT, -7.1 ps at SS (`lrb_in[201]`, every mode), removal met | as above |
-| port register skew | at most 47.2 ps | top 46.8 ps at SS | sign-off of `tfu_top` run 10 |
-| clock pin slew | at most 60 ps at TT (sign-off's limit) | top 45.6 ps | sign-off of `tfu_top` run 10 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.08% (VDD), 1.19% (VSS) with the slices' current, at the first load-return stage (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.35% and 1.45% | sign-off of `tfu_top` run 10 and of `tfu_slice`, `make check-targets` |
-| SLVT share | at most 35% of cells | slice 17.0%, top 8.7%, all levels 16.1% | `make check-targets` on top run 10 |
+| | | top: setup -19.3 ps at SS (22 `lrb_in` first-stage registers; met at TT and FF; run 10: -17.9 ps on 3) | sign-off of `tfu_top` run 11 |
+| hold at FF | met | slice +1.1 ps; top -3.2 ps at FF (one result FIFO register, every mode), met at SS and TT (run 10: -19.4 ps at FF, -7.1 ps at SS), removal met | as above |
+| port register skew | at most 47.2 ps | top 44.1 ps at SS | sign-off of `tfu_top` run 11 |
+| clock pin slew | at most 60 ps at TT (sign-off's limit) | top 45.3 ps | sign-off of `tfu_top` run 11 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 11 and of `tfu_slice`, `make check-targets` |
+| SLVT share | at most 35% of cells | slice 17.0%, top 8.6%, all levels 16.0% | `make check-targets` on top run 11 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 10 |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 11 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 10 and slice run 06 |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 10) |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 10 |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 11 and slice run 06 |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 11) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 11 |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -166,7 +169,9 @@ Run 10 of the top ran only `make top-eco` on run 09's routed layout, in a
 build folder of its own (1 h 38 min, its route of the whole top 1 h 15 min
 on 12 threads), then the top's sign-off (37 minutes), an `--only` sign-off
 of the changed rows, flat timing, scan shift, the four-state check, the
-targets and the drop maps.
+targets and the drop maps. Run 11 ran the same way (`make top-eco` 1 h
+46 min, its route 1 h 24 min), with flat timing started beside the
+sign-off once the sign-off's extraction was written.
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
