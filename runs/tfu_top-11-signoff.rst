@@ -91,7 +91,14 @@ falls under a row of ``signoff/pending``. Hold at SS and TT passes now,
 and setup at TT and FF. Routing, the deck's DRC, LVS, the grid, IR drop,
 port register skew, clock pin slew, gate-level MBIST and scan,
 equivalence, crossings and the mutants pass. The rows were brought to
-this run's figures afterwards.
+this run's figures afterwards, and a sign-off of the timing and
+electrical checks alone (``--only slack,electrical``, output folder of its
+own) then read both open under them:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        58 of 63 items passed
 
 4. Own checks
 =============
