@@ -121,9 +121,11 @@ top-final: top-route
 # functional mode and in shift at FF with SS loaded, with delay cells at
 # the failing pins (eco_hold.tcl), and routes. Run 07's two rounds held the
 # unchanged wires, which left 1,437 routing markers against them, so the
-# one round now routes the whole top again from new guides. The reports
-# read slack in both modes with one corner a session, as sign-off does.
-# The stage runs alone, so its route steps get the main route's 12 threads.
+# one round now routes the whole top again from new guides. Swaps between
+# threshold-voltage flavours then mend what that route left (eco_trim.tcl),
+# and the reports read slack in both modes with one corner a session, as
+# sign-off does. The stage runs alone, so its route steps get the main
+# route's 12 threads.
 TOP_ECO_CORES             := 12
 TOP_ECO_HOLD_MARGIN       := 10
 TOP_ECO_SLICE_HOLD_MARGIN := 30
@@ -166,9 +168,28 @@ top_eco_round = \
 
 TOP_ECO_LAST = 6_eco_1
 
-# Slack of mode $(1) at corner $(2) on the result
+# Threshold-voltage swaps on the routed result (eco_trim.tcl), which keep
+# every wire and so need no route: setup at SS to its margin, hold at FF,
+# then the drivers of edges over the limit. They judge both corners in one
+# functional session, and the reports after them read one corner each.
+TOP_TRIM_SETUP_MARGIN := 5
+TOP_TRIM_HOLD_MARGIN  := 10
+TOP_TRIM_SLEW_LIMIT   := 310
+TOP_TRIM_LAST          = 6_eco_2
+TOP_KEY_TRIM           = $(call top_key,$(TOP_KEY_ECO) $(TOP_TRIM_SETUP_MARGIN) $(TOP_TRIM_HOLD_MARGIN) \
+  $(TOP_TRIM_SLEW_LIMIT),$(TOP_HOOKS)/eco_trim.tcl)
+
+top_eco_trim = \
+  ECO_INPUT=$(TOP_ECO_LAST) ECO_PARASITICS=$(TOP_ECO_LAST) ECO_OUTPUT=$(TOP_TRIM_LAST) \
+  ECO_CORNERS="fast slow" ECO_MODE=func \
+  ECO_TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) ECO_TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
+  ECO_SLICE_HOLD_MARGIN=$(TOP_ECO_SLICE_HOLD_MARGIN) ECO_TRIM_SLEW_LIMIT=$(TOP_TRIM_SLEW_LIMIT) \
+  $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_trim.tcl RUN_LOG_NAME_STEM=$(TOP_TRIM_LAST)
+
+# Slack of mode $(1) at corner $(2) on the result, whose wires are those
+# of the last route
 top_eco_report = \
-  ECO_INPUT=$(TOP_ECO_LAST) ECO_PARASITICS=$(TOP_ECO_LAST) ECO_MODE=$(1) ECO_CORNERS=$(2) \
+  ECO_INPUT=$(TOP_TRIM_LAST) ECO_PARASITICS=$(TOP_ECO_LAST) ECO_MODE=$(1) ECO_CORNERS=$(2) \
   $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_HOOKS)/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report_$(1)_$(2)
 
 .PHONY: top-eco
@@ -183,13 +204,20 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
 	  $(call top_eco_round,6_eco_0,$(TOP_ECO_LAST),grid clock setup slew,1) && \
-	  cp $(TOP_ECO_RESULTS)/$(TOP_ECO_LAST).odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	  echo "$(TOP_KEY_ECO)" > $(TOP_STAMPS)/eco; \
+	fi
+	@if [ "$$(cat $(TOP_STAMPS)/trim 2>/dev/null)" = "$(TOP_KEY_TRIM)" ]; then \
+	  echo "tfu_top trim: up to date"; \
+	else \
+	  rm -f $(TOP_STAMPS)/trim && \
+	  $(call top_eco_trim) && \
+	  cp $(TOP_ECO_RESULTS)/$(TOP_TRIM_LAST).odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(call top_eco_report,func,slow) && \
 	  $(call top_eco_report,shift,slow) && \
 	  $(call top_eco_report,func,fast) && \
 	  $(call top_eco_report,shift,fast) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	  echo "$(TOP_KEY_ECO)" > $(TOP_STAMPS)/eco; \
+	  echo "$(TOP_KEY_TRIM)" > $(TOP_STAMPS)/trim; \
 	fi
 
 # ----------------------------------------------------------------------------
