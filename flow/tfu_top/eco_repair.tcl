@@ -142,6 +142,110 @@ proc split_slow_l1_runs {limit tail_limit} {
   puts "ECO L1 return runs split at the turn into the channel: $turns of $found (edge over $limit ps at SS), halfway to the register: $tails (over $tail_limit ps)"
 }
 
+# Nets with one load and a long wire get a repeater partway. After the
+# stage's route of the whole top, a net keeps its own wires but gains
+# neighbours: on run 11, of the nets with one load 140 to 200 um long, the
+# edge at the load was 1.37 times that on run 09's routed layout at the
+# 90th percentile and 1.98 times at the 99th (same route and resistance,
+# up to 39% more coupling), and net15314 went from 191.6 to 385.6 ps. Such
+# a net over $length um with an edge over $limit ps is cut at its middle,
+# or at the nearest point along the way, straight or round a slice, that
+# lies outside every slice.
+# Points at a share of the way from driver to load: on the straight line,
+# and on the two L-shaped routes round a slice
+proc route_points {driver_x driver_y load_x load_y share} {
+  set dx [expr {$load_x - $driver_x}]
+  set dy [expr {$load_y - $driver_y}]
+  set along [expr {$share * (abs($dx) + abs($dy))}]
+  set points [list [list [expr {$driver_x + $dx * $share}] [expr {$driver_y + $dy * $share}]]]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  if {$along <= abs($dx)} {
+    lappend points [list [expr {$driver_x + $sx * $along}] $driver_y]
+  } else {
+    lappend points [list $load_x [expr {$driver_y + $sy * ($along - abs($dx))}]]
+  }
+  if {$along <= abs($dy)} {
+    lappend points [list $driver_x [expr {$driver_y + $sy * $along}]]
+  } else {
+    lappend points [list [expr {$driver_x + $sx * ($along - abs($dy))}] $load_y]
+  }
+  return $points
+}
+
+proc split_long_nets {length limit buffer_cell} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set candidates {}
+  set inside 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength $loads] != 1} {
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] - driver_x driver_y
+    lassign [[lindex $loads 0] getAvgXY] - load_x load_y
+    if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0 < $length} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    if {[get_property [get_pins $name] slew_max] < $limit} {
+      continue
+    }
+    set place ""
+    foreach share {0.5 0.4 0.6 0.3 0.7} {
+      foreach point [route_points $driver_x $driver_y $load_x $load_y $share] {
+        lassign $point x y
+        set free 1
+        foreach box $slices {
+          lassign $box x_min y_min x_max y_max
+          if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+            set free 0
+          }
+        }
+        if {$free} {
+          set place [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+          break
+        }
+      }
+      if {$place ne ""} {
+        break
+      }
+    }
+    if {$place eq ""} {
+      incr inside
+      continue
+    }
+    lappend candidates [list $name $place]
+  }
+  set index 0
+  foreach candidate $candidates {
+    lassign $candidate name place
+    incr index
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $name] -location $place \
+      -buffer_name slew_split_$index -net_name slew_split_net_$index
+  }
+  puts "ECO long nets with one load cut by a repeater: $index (over $length um, edge over $limit ps), $inside left with no place outside the slices"
+}
+
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
 if {"grid" in $repair} {
@@ -151,8 +255,10 @@ if {"grid" in $repair} {
 # run 08 a setup repair with none before it in the session crashed in its
 # buffer removal (signal 11 in GlobalRouter::getPinGridPositions).
 if {"slew" in $repair} {
-  # The limit is the slew repair's own: 320 ps less its 20% margin.
-  split_slow_l1_runs 256 200
+  # The turn limit allows for the route of the whole top: on run 11 the
+  # channel repeaters' edges came out up to 1.6 times those read on run
+  # 09's routed layout (l1_ret_channel_buffer_87 193.7 to 316.9 ps).
+  split_slow_l1_runs 190 200
   repair_design -slew_margin 20 -cap_margin 20
 }
 if {"clock" in $repair} {
@@ -173,6 +279,7 @@ if {"slew" in $repair} {
   # After the setup repair, which removes buffers: on run 07 the slew
   # repair ahead of it left 23 pins over the limit, and alone met them all.
   repair_design -slew_margin 20 -cap_margin 20
+  split_long_nets 130 170 BUFx4f_ASAP7_75t_L
 }
 if {"hold" in $repair} {
   # Hold is judged with SS loaded beside FF, so that each delay cell keeps
