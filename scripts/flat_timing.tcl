@@ -52,7 +52,14 @@ if {[info exists ::env(FLAT_MODE)]} {
   if {$::env(FLAT_STAGE) eq "final"} {
     set ::clock_tree_built 1
   }
-  source constraints/tfu_top_$mode.sdc
+  if {$::env(FLAT_SDC) ne ""} {
+    # Sign-off writes its constraints with times in ns and loads in fF.
+    set_cmd_units -time ns
+    read_sdc $::env(FLAT_SDC)
+    set_cmd_units -time ps
+  } else {
+    source constraints/tfu_top_$mode.sdc
+  }
 
   # The slice's SDC is not read here, so its SRAM derate is repeated. The
   # macro has a typical view only and carries twice the cell derate.
@@ -144,7 +151,15 @@ if {$stage eq "final"} {
   set slice_netlist $final_slice
   set top_spef      [setting FLAT_TOP_SPEF   build/signoff/tfu_top/parasitics/CORNER.spef]
   set slice_spef    [setting FLAT_SLICE_SPEF build/signoff/tfu_slice/parasitics/CORNER.spef]
-  puts "stage final: extracted parasitics"
+
+  # The constraints that the top's sign-off applied in each mode and corner.
+  # Their port budgets count from the mean arrival at the top's own
+  # registers, as the integration notes give them. The mode SDC measures
+  # that mean again on the netlist that it is read with, which here holds
+  # the slices' registers too: on run 10 that put the ports' reference
+  # 21.3 ps later at SS than at the top's sign-off.
+  set top_sdc       [setting FLAT_TOP_SDC    build/signoff/tfu_top/timing/MODE/CORNER/effective.sdc]
+  puts "stage final: extracted parasitics, the top sign-off's constraints"
 } elseif {$stage eq "place"} {
   # Before routing, each level's placed database gives the netlist and the
   # parasitics that placement estimates. ASAP7 has one RC set, so one
@@ -172,6 +187,7 @@ if {$stage eq "final"} {
   set slice_netlist $work/tfu_slice.v
   set top_spef      [setting FLAT_TOP_SPEF   $work/tfu_top.spef]
   set slice_spef    [setting FLAT_SLICE_SPEF $work/tfu_slice.spef]
+  set top_sdc       ""
 } else {
   fail "inputs: FLAT_STAGE is '$stage', not final or place"
   finish
@@ -194,10 +210,17 @@ foreach corner $corners {
   }
 }
 foreach mode $modes {
-  set path constraints/tfu_top_$mode.sdc
-  if {![file exists $path]} {
-    fail "inputs: $path not found"
-    incr missing
+  set paths [list constraints/tfu_top_$mode.sdc]
+  foreach corner $corners {
+    if {$top_sdc ne ""} {
+      lappend paths [string map [list MODE $mode CORNER $corner] $top_sdc]
+    }
+  }
+  foreach path $paths {
+    if {![file exists $path]} {
+      fail "inputs: $path not found"
+      incr missing
+    }
   }
 }
 if {$missing} {
@@ -220,6 +243,7 @@ foreach mode $modes {
     set ::env(FLAT_CORNER)     $corner
     set ::env(FLAT_TOP_SPEF)   [file normalize [string map [list CORNER $corner] $top_spef]]
     set ::env(FLAT_SLICE_SPEF) [file normalize [string map [list CORNER $corner] $slice_spef]]
+    set ::env(FLAT_SDC)        [expr {$top_sdc eq "" ? "" : [file normalize [string map [list MODE $mode CORNER $corner] $top_sdc]]}]
     set log $work/${mode}_$corner.log
     set status [catch {exec timeout $limit sta -no_init -no_splash -exit $script >& $log}]
     unset ::env(FLAT_MODE)
