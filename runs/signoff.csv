@@ -34,11 +34,11 @@ tfu_top,core_area_um2,220955
 tfu_top,die_area_um2,223001
 tfu_top,excepted_endpoints,776
 tfu_top,exceptions,18
-tfu_top,hold_slack_ns,-0.003153
+tfu_top,hold_slack_ns,0.001254
 tfu_top,max_delays_ns,0.943
 tfu_top,period_ns,0.943
-tfu_top,power_mw,237.151
-tfu_top,setup_slack_ns,-0.019315
+tfu_top,power_mw,237.152
+tfu_top,setup_slack_ns,0.005921
 tfu_top,synth_cells,23962
 tfu_top,timed_endpoints,61681
 tfu_top,wire_length_um,870060

@@ -84,7 +84,7 @@ levels. Other targets:
 | `make slice-abstract`  | slice to GDS, its ECO stage and its views for the top    |
 | `make top-place`       | top flow through detailed placement                      |
 | `make top-final`       | top flow to GDS                                          |
-| `make top-eco`         | slew, setup and hold repair on the routed top and the M6 band along the spine's centre, variant `eco`, which `make signoff` judges |
+| `make top-eco`         | slew, setup and hold repair on the routed top and the M6 band along the spine's centre, then threshold-voltage swaps that keep every wire, variant `eco`, which `make signoff` judges |
 | `make signoff`         | both levels to GDS, `signoff` on both, the own scripts   |
 | `make handoff`         | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`, with a manifest |
 | `make ir-maps`         | IR drop map of each rail of both levels from their sign-off runs, `runs/LEVEL_ir_NET.png` |
@@ -95,7 +95,7 @@ Each ends with `N passed, N failed` and fails on any missing input.
 | target | script | checks |
 |---|---|---|
 | `make scan-shift LEVEL=tfu_slice` or `tfu_top` | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of the level's netlist |
-| `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics, and 30 ps of hold through the slice pins |
+| `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics, under the constraints that the top's sign-off applied, and 30 ps of hold through the slice pins |
 | `make check-targets` | `scripts/check_targets.py` | floorplan, well taps, Vt mix, clock trees and the IR sum of both levels |
 | `make check-x` | `scripts/check_x.sh` | no control output unknown after reset (Icarus, four-state) |
 
