@@ -84,6 +84,8 @@ measure the figure.
    top run 10           tfu_top    sign-off      -17.9       -22          -19.4      -         0      6,569.5
    top run 11 eco       tfu_top    ECO           -19.3       -            -3.2       -         0      -
    top run 11           tfu_top    sign-off      -19.3       -174         -3.2       -         0      6,633.1
+   top run 12 eco       tfu_top    ECO           +5.9        0            +1.3       -         0      -
+   top run 12           tfu_top    sign-off      +5.9        0            +1.3       -         0      6,633.1
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -181,3 +183,6 @@ Top run 11 (record 11) repeats that repair stage with 50 ps of hold
 margin at the input ports and a repeater halfway down each L1 return run
 whose register's edge is over 200 ps.
 
+Top run 12 (record 12) adds threshold-voltage swaps, which keep every
+wire, at the end of the repair stage, and takes run 11's repaired layout
+through them.

@@ -16,51 +16,47 @@ decodes missing blocks and reads four copies of a decoded-block cache in
 **DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
 **SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice, signed
 off again on commit `9e55272` with the slice testbench, which catches the
-last two surviving mutants). Runs 10 and 11 of the top repeat run 09's
-repair stage on run 09's routed layout, with its sessions reading the
-nets that earlier sessions changed on the placement estimate (run 09 read
-them as bare pins) and an M6 band pair along the spine's centre; run 11
-also holds 50 ps of hold margin at the input ports. Run 11's sign-off
-passes routing, the deck's DRC, LVS, IR drop (1.09% and 1.20%; run 09:
-1.91% and 1.95% against 1.9%), port register skew, clock pin slew,
-gate-level MBIST and scan, equivalence and the mutants. It fails setup
-(-19.3 ps at SS on 22 `lrb_in` first-stage registers behind stacked delay
-cells; run 10: -17.9 ps on 3 block return inputs; run 09: -128.0 ps on
-16), hold (-3.2 ps at FF on one result FIFO register; run 10: -19.4 ps on
-`lrb_in[201]`) and slew (13 pins; run 10: 11), each listed in
-`signoff/pending` with its cause, so its verdict is SIGNOFF OPEN, the
-top's first. `runs/tfu_top-11-signoff.rst`,
-`runs/tfu_top-10-signoff.rst` and `runs/tfu_top-09-signoff.rst` record
-the runs. Release 1.0
-(`doc/release.rst`) remains the layout of run 07, whose misses are listed
-there.
+last two surviving mutants). The top's sign-off of run 12 ends **SIGNOFF
+OPEN** with 28 checks passed and one open: slew, 13 pins over 320 ps at SS
+(worst 385.6 ps) on long nets with one load, listed in `signoff/pending`
+with its cause. Run 12 is run 11's repaired layout with threshold-voltage
+swaps at the end of the repair stage, which keep every wire: setup is met
+in every mode and corner (+5.9 ps at SS; run 11: -19.3 ps) and hold too
+(+1.3 ps at FF; run 11: -3.2 ps). Routing, the deck's DRC, LVS, IR drop
+(1.09% and 1.20% against 1.9%), port register skew, clock pin slew,
+gate-level MBIST and scan, equivalence and the mutants pass. Flat timing
+now meets setup and hold but fails DR-7's 30 ps of hold through the slice
+pins (25.7 ps at SS, 9.2 ps at FF). `runs/tfu_top-12-signoff.rst` and the
+records before it give the runs. Release 1.0 (`doc/release.rst`) remains
+the layout of run 07, whose misses are listed there.
 
 ## Targets and results
 
 The requirements' targets are listed below against what has been measured,
-with the run that measured each. Run 11 of the top is run 09's routed
+with the run that measured each. Run 12 of the top is run 09's routed
 layout (flow of commits `c047e96` to `8a75901`, placement on, synthesis
 and floorplan of run 07) taken through the repair stage of commit
-`856e33f` (run 10: commit `184b0f4`); its figures are those of the
-layout after the repair stage, which sign-off judges.
+`856e33f` (run 11) and the threshold-voltage swaps of commit `c34924a`;
+its figures are those of the layout after the repair stage, which
+sign-off judges.
 
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup -19.3 ps at SS (22 `lrb_in` first-stage registers; met at TT and FF; run 10: -17.9 ps on 3) | sign-off of `tfu_top` run 11 |
-| hold at FF | met | slice +1.1 ps; top -3.2 ps at FF (one result FIFO register, every mode), met at SS and TT (run 10: -19.4 ps at FF, -7.1 ps at SS), removal met | as above |
-| port register skew | at most 47.2 ps | top 44.1 ps at SS | sign-off of `tfu_top` run 11 |
-| clock pin slew | at most 60 ps at TT (sign-off's limit) | top 45.3 ps | sign-off of `tfu_top` run 11 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 11 and of `tfu_slice`, `make check-targets` |
-| SLVT share | at most 35% of cells | slice 17.0%, top 8.6%, all levels 16.0% | `make check-targets` on top run 11 |
+| | | top: setup +5.9 ps at SS, +64.7 ps at TT, +105.4 ps at FF (run 11: -19.3 ps at SS) | sign-off of `tfu_top` run 12 |
+| hold at FF | met | slice +1.1 ps; top +1.3 ps at FF, +11.5 ps at TT, +14.7 ps at SS (run 11: -3.2 ps at FF), removal met | as above |
+| port register skew | at most 47.2 ps | top 44.1 ps at SS | sign-off of `tfu_top` run 12 |
+| clock pin slew | at most 60 ps at TT (sign-off's limit) | top 45.3 ps | sign-off of `tfu_top` run 12 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 12 and of `tfu_slice`, `make check-targets` |
+| SLVT share | at most 35% of cells | slice 17.0%, top 8.5%, all levels 16.0% | `make check-targets` on top run 12 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 11 |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 12 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 11 and slice run 06 |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 11) |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 11 |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 12 and slice run 06 |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 12) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 12 |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -171,7 +167,11 @@ on 12 threads), then the top's sign-off (37 minutes), an `--only` sign-off
 of the changed rows, flat timing, scan shift, the four-state check, the
 targets and the drop maps. Run 11 ran the same way (`make top-eco` 1 h
 46 min, its route 1 h 24 min), with flat timing started beside the
-sign-off once the sign-off's extraction was written.
+sign-off once the sign-off's extraction was written. Run 12 ran `make
+top-eco` on a copy of run 11's build folder, which found the repair round
+up to date and ran only the threshold-voltage swaps, the reports and the
+GDS (20 minutes), then the top's sign-off (47 minutes), and after it flat
+timing, scan shift, the four-state check and the targets.
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
