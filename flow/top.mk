@@ -174,7 +174,7 @@ TOP_ECO_LAST = 6_eco_1
 # functional session, and the reports after them read one corner each.
 TOP_TRIM_SETUP_MARGIN := 5
 TOP_TRIM_HOLD_MARGIN  := 10
-TOP_TRIM_SLEW_LIMIT   := 310
+TOP_TRIM_SLEW_LIMIT   := 318
 TOP_TRIM_LAST          = 6_eco_2
 TOP_KEY_TRIM           = $(call top_key,$(TOP_KEY_ECO) $(TOP_TRIM_SETUP_MARGIN) $(TOP_TRIM_HOLD_MARGIN) \
   $(TOP_TRIM_SLEW_LIMIT),$(TOP_HOOKS)/eco_trim.tcl)

@@ -111,10 +111,13 @@ step signoff-top   signoff_level tfu_top
 # Own checks
 # ============================================================================
 
-step scan-shift-top   make scan-shift LEVEL=tfu_top
-step check-x          make check-x
-step flat-timing      make flat-timing
-step check-targets    make check-targets
+# The own checks read only the layouts and the sign-off runs, so they run
+# side by side.
+step scan-shift-top   make scan-shift LEVEL=tfu_top &
+step check-x          make check-x &
+step flat-timing      make flat-timing &
+step check-targets    make check-targets &
+wait
 
 # Steps in the background count in their own shell, so the totals are read
 # from the summary.

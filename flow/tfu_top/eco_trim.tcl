@@ -16,7 +16,7 @@ report_check_types -max_slew -max_capacitance -violators
 # misses of the repair stage are mended so, without the stage's route of
 # the whole top, which on run 10 took up to 42.3 ps of hold from a path
 # that the stage had left with margin. Registers, clock cells and slice
-# pins are left alone.
+# pins are left alone, but for the endpoint's register in the setup pass.
 set vt_order {R L SL}
 set setup_corner slow
 set hold_corner  fast
@@ -94,13 +94,37 @@ proc hold_wanted {inst} {
   return $::hold_margin
 }
 
-# Cells of the worst path to a pin at one corner, endpoint first
+# A register whose only clock pin is its clock input. On run 13 the last
+# setup miss (return_valid[0], -4.2 ps at SS) ran through SL cells alone
+# into an R register with 50.2 ps of setup time behind an 85.9 ps edge;
+# its L flavour gains about 14 ps and changes the clock pin's load by a
+# few aF.
+proc register_swappable {inst} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cells of the worst path to a pin at one corner, endpoint first. For
+# setup, the endpoint's register is a cell of the path too.
 proc path_cells {pin side corner} {
   set path [lindex [find_timing_paths -to $pin -corner $corner -path_delay $side] 0]
   if {$path eq ""} {
     return {}
   }
   set cells {}
+  set endpoint [[sta::sta_to_db_pin $pin] getInst]
+  if {$side eq "max" && [register_swappable $endpoint]} {
+    lappend cells $endpoint
+  }
   foreach path_pin [lrange [data_pins $path] 1 end] {
     if {[$path_pin is_top_level_port] || [$path_pin is_load]} {
       continue
@@ -135,7 +159,11 @@ proc best_swap {pin side corner step} {
     }
     swap_master $inst $swapped
     set gain [expr {[pin_slack $pin $side $corner] - $now}]
-    if {$gain > $best_gain && [output_slack $inst $other $other_corner] >= $wanted} {
+    set kept [expr {[output_slack $inst $other $other_corner] >= $wanted}]
+    if {[$master isSequential]} {
+      set kept [expr {$kept && [pin_slack $pin min $::hold_corner] >= $::hold_margin}]
+    }
+    if {$gain > $best_gain && $kept} {
       set best [list $inst $master $swapped]
       set best_gain $gain
     }
@@ -192,7 +220,10 @@ trim_pass min $hold_corner $hold_margin -1 hold
 
 # The driver of a pin over the limit is made faster while the paths through
 # it keep their hold margin. Where the wire's own delay sets the edge and
-# the pin stays over the limit, the driver goes back.
+# the pin stays over the limit, the driver goes back. The edges are read
+# on the sign-off's extraction, so the limit is the sign-off's less a
+# little for the input pins of cells that the last setup pass makes
+# faster.
 set before [llength $swaps]
 set left {}
 set over {}
