@@ -57,10 +57,12 @@ specification carries, and the test or run that covers it. A run marked
                                                                                                             by the repair stage, run 09 +6.4 ps
                                                                                                             with delay cells on path branches,
                                                                                                             run 10 +8.1 ps, run 11 +5.6 ps, run
-                                                                                                            12 +9.2 ps (result FIFO registers
-                                                                                                            behind the slices' ``result_data``);
-                                                                                                            failed by the script under 30 ps;
-                                                                                                            margin *open*
+                                                                                                            12 +9.2 ps, run 13 +8.7 ps at FF and
+                                                                                                            +32.0 ps at SS (result FIFO registers
+                                                                                                            behind the slices' ``result_data``),
+                                                                                                            setup and hold met flat from run 12
+                                                                                                            on; failed by the script under 30 ps
+                                                                                                            at FF; margin *open*
    DR-8   serious   The sign-off adds 2.0 mW to each SRAM's     Count stated as conservative; each SRAM's   IR at both levels from the peak
                     own 2.85 mW, 155 mW for 32 SRAMs.           clock gated off when idle; split            workload: slice 0.27% in run 06 and
                                                                 re-derived after the first IR runs.         its rebuild (limit 0.5%); top run 05

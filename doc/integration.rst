@@ -12,11 +12,12 @@ them. The chip sees the ports of ``tfu_top`` only. Their behaviour is given in
 *DIKDIK-TFU interface*, and the figures below give what the chip needs to
 place, clock, supply and test the block.
 
-The figures come from the ``make signoff`` run of top run 07, which signs
-off the top after its repair stage and the slice of run 06 (the slice's
-ECO variant) again. Where run 07 did not measure an item, the figure of an
-earlier top run is kept. Each table names its run. The block is not
-signed off, and section 9 lists what is still open.
+The figures come from the ``make signoff`` run of top run 13 (release
+1.1), which signs off the top after its repair stage and the slice of run
+06 (the slice's ECO variant) again. Where run 13 did not measure an item,
+the figure of an earlier run is kept. Each table names its run. Both
+levels are signed off, and section 9 lists what the project's own checks
+leave open.
 
 1. Block
 ========
@@ -33,16 +34,16 @@ The main figures of the block are listed below.
                               row and MX in the south row
    routed signal layers       M2 to M7 (slices M2 to M6)                  top run 06
    power-only layers          M8 and M9, carrying VDD and VSS             top run 06
-   placed cells               39,833 in the top and 41,620 in each        top run 06,
-                              slice, 372,793 in all                       slice run 06
+   placed cells               45,809 in the top and 41,620 in each        top run 13,
+                              slice, 378,769 in all                       slice run 06
    logic cells                22,614 in the top and 32,932 in each        top run 06,
                               slice, and 32 SRAMs                         slice run 06
-   power, peak workload, TT   237.7 mW, of which 208.9 mW in the slices   top run 07
-   power of the top's cells   28.8 mW                                     top run 07
+   power, peak workload, TT   237.2 mW, of which 208.9 mW in the slices   top run 13
+   power of the top's cells   28.4 mW                                     top run 13
    power of one slice         26.1 mW                                     slice run 06
    =========================  ==========================================  ================
 
-The total power is that of the sign-off of top run 07, which counts each
+The total power is that of the sign-off of top run 13, which counts each
 slice at the 26.1 mW of the slice's own sign-off. The top's own share is
 the total less the eight slices.
 
@@ -136,10 +137,9 @@ holds:
 - a database or slice view is not the file that its level's sign-off run
   recorded as input, so the SPEF would not belong to it
 
-On the slice of run 06 and the top of run 07 after its repair stage, it
-wrote 30 files in 151 s on two threads, after the ``make signoff`` of
-run 07. The top's files carry that run's verdict, SIGNOFF FAIL, in the
-manifest.
+On the slice of run 06 and the top of run 13 after its repair stage, it
+wrote 30 files in 183 s, after the ``make signoff`` of release 1.1. The
+top's files carry that run's verdict, SIGNOFF PASS, in the manifest.
 ``MANIFEST.csv`` gives for each file its size, sha256, the commit and whether
 the tree was dirty, the make target or sign-off run that made it with its
 verdict, and the final database that it comes from with the first 16 digits
@@ -184,35 +184,35 @@ side of a port are clocked at the same time on average. The top does the
 same for its slices, whose ``clk`` pins it feeds earlier than the spine
 registers by the slice's mean.
 
-The mean arrival from each clock pin is listed below at each corner,
-beside the earliest and latest register. The top's figures are those of the
-sign-off of top run 07 after its repair stage, read in the functional
-mode. The slice's are those that its Liberty view gives as its clock
-tree path, without derates or driving cell.
+The mean arrival from each clock pin is listed below at each corner. The
+top's figures are those of the sign-off of top run 13 after its repair
+stage, read in the functional mode, which gives the mean only; ``make
+check-targets`` reads the top's ``core_clk`` registers from 514.4 to 750.6
+ps at SS on the same layout (``apb_clk`` 187.4 to 239.5 ps). The slice's
+are those that its Liberty view gives as its clock tree path, without
+derates or driving cell, with the earliest and latest register.
 
-.. table:: Clock insertion (mean, and earliest to latest register)
+.. table:: Clock insertion (mean; for the slice also earliest to latest register)
 
    =========  ========  =======================  =======================  =======================  ===================
    level      clock     SS (ps)                  TT (ps)                  FF (ps)                  run
    =========  ========  =======================  =======================  =======================  ===================
-   tfu_top    core_clk  587.6 (538.8 to 786.6)   449.6 (410.9 to 603.3)   372.5 (339.9 to 501.8)   top run 07,
+   tfu_top    core_clk  605.9                    463.1                    383.4                    top run 13,
                                                                                                    sign-off
-   tfu_top    apb_clk   236.1 (217.3 to 267.1)   167.4 (153.6 to 188.7)   129.5 (118.3 to 145.7)   top run 07,
+   tfu_top    apb_clk   215.6                    152.8                    118.0                    top run 13,
                                                                                                    sign-off
    tfu_slice  core_clk  242.1 (186.7 to 335.2)   186.5 (143.3 to 262.5)   155.4 (119.0 to 221.6)   slice run 06,
                                                                                                    make
                                                                                                    slice-abstract
    =========  ========  =======================  =======================  =======================  ===================
 
-The top's Liberty view of ``make handoff`` on run 07 reads lower than the
-sign-off, with a mean of 534.2 ps at SS, 416.7 ps at TT and 350.4 ps at FF
-for ``core_clk`` (169.5 ps, 127.6 ps and 104.2 ps for ``apb_clk``), as it
-did on run 05 (533.6 ps against 551.5 ps at SS). The parent should take
-the view's ``LEVEL_insertion.txt`` with the database that it comes from.
-The latest registers of run 07 (``u_address.line_base``, up to 786.6 ps
-at SS) sit behind the repair stage's clock buffers, and the port registers
-of ``core_clk`` lie up to 62.1 ps from the mean at SS in ``func``, against
-a limit of 47.2 ps (section 9).
+The top's Liberty view of ``make handoff`` on run 13 reads lower than the
+sign-off, with a mean of 570.8 ps at SS, 441.0 ps at TT and 368.1 ps at FF
+for ``core_clk`` (147.9 ps, 112.6 ps and 92.7 ps for ``apb_clk``), as it
+did on run 07 (534.2 ps against 587.6 ps at SS). The parent should take
+the view's ``LEVEL_insertion.txt`` with the database that it comes from. The port registers of ``core_clk`` lie
+within 46.6 ps of the mean at SS in ``func`` in run 13, against a limit of
+47.2 ps.
 
 4. Port budgets
 ===============
@@ -286,10 +286,10 @@ the feed points from the floorplan).
 5.2 Grid
 --------
 
-The grid of top run 06 is listed below by layer. The slices' own grids end
+The grid of top run 13 is listed below by layer. The slices' own grids end
 in their M6 straps, which the top's M7 straps join.
 
-.. table:: Grid of tfu_top in top run 06
+.. table:: Grid of tfu_top in top run 13
 
    ======  ==============================  ==============================================
    layer   straps                          purpose
@@ -301,6 +301,8 @@ in their M6 straps, which the top's M7 straps join.
            four bands                      of the north and south edge strips, so the
                                            512 load-return wires keep the rest of M6
                                            along the spine
+   M6      one 0.544 um pair along the     added by the repair stage, joining the
+           spine's centre                  spine's centre to M7 (top run 10 on)
    M6      0.288 um pairs every 10.8 um    one piece across each channel and the east
                                            and west edge strips, joining M5 to M7
    M7      0.544 um every 10.8 um          over the whole block, joining the slices' M6,
@@ -328,18 +330,16 @@ the top and 0.5% for the slice. The measured drops are listed below.
                                                  (50.9, 41.9 um)
    tfu_slice  VSS   1.85 mV, 0.264%   0.5%       ``clkbuf_2_2__f_clk_regs``              slice run 06
                                                  (47.7, 66.4 um)
-   tfu_top    VDD   11.3 mV, 1.61%    1.9%       ``clkbuf_leaf_9_clkbuf_region_5_net``   top run 07
-                                                 (100.7, 248.1 um)
-   tfu_top    VSS   11.4 mV, 1.63%    1.9%       ``clkbuf_leaf_9_clkbuf_region_5_net``   top run 07
-                                                 (100.7, 247.9 um)
+   tfu_top    VDD   7.64 mV, 1.09%    1.9%       ``clkbuf_1_0__f_clkbuf_region_6_net``   top run 13
+                                                 (99.792, 256.77 um)
+   tfu_top    VSS   8.38 mV, 1.20%    1.9%       ``clkbuf_1_0__f_clkbuf_region_6_net``   top run 13
+                                                 (99.792, 256.5 um)
    =========  ====  ================  =========  ======================================  ============
 
-The top's figures of run 07 include the slices' current through the top's
-grid. *DIKDIK-TFU specification*, section 10.5, had estimated 1.51% on VDD
-and 1.55% on VSS for the routed cells of run 05; run 07 has more cells in
-the spine after its repair stage. The worst drop stands in the spine
-beside the first load-return stage, and the channels and edge strips,
-which dropped 16.5% in run 05, stay below 0.5%. ``make ir-maps`` draws a map of each rail
+The top's figures of run 13 include the slices' current through the top's
+grid. The worst drop stands in the spine, at the place in the table, with
+the centre band of section 5.2 (run 09, before that band: 1.91% and 1.95%
+at the spine's centre). ``make ir-maps`` draws a map of each rail
 from the sign-off's per-pin voltages and prints the figures above.
 
 6. Resets
@@ -417,8 +417,9 @@ gates pass the clock while ``scan_en`` is 1.
 Shift runs in mode ``shift`` with ``test_mode`` at 1 and both clocks at
 10 ns. The longest chain takes 1,840 shift cycles. The flow writes each
 level's chain order to ``scan_chains.txt`` beside its results, and ``make
-scan-shift`` shifted every chain of the netlists of top run 07 after its
-repair stage (78 passed, 0 failed) and slice run 06 (8 passed, 0 failed).
+scan-shift`` shifted every chain of the netlists of top run 13 after its
+repair stage (78 passed, 0 failed) and slice run 06 (8 passed, 0 failed), in the
+``make signoff`` run of release 1.1.
 
 7.2 MBIST
 ---------
@@ -442,7 +443,7 @@ A March C- controller in the top tests all 32 SRAMs in parallel over APB, in
 ``req_ready`` stays 0 from the quiesce until the run ends. A start while a
 run is busy completes without effect. The testbench shows a pass and a
 planted fault on the final netlists of both levels, in the sign-off gate
-simulation of top run 07 after its repair stage.
+simulation of top run 13 after its repair stage.
 
 8. Load-return bus
 ==================
@@ -456,58 +457,34 @@ from the east edge, and the bus keeps 500 ps outside the block at each end
 9. Known limits
 ===============
 
-The block is not signed off. Each item below is open at sign-off or left
-out of it, with its figure and the run that measured it. The top's sign-off
-figures are those of top run 07 after its repair stage.
+Both levels are signed off (SIGNOFF PASS) in top run 13 and slice run 06.
+The items below are open in the project's own checks or left out of
+sign-off.
 
 .. table:: Open items
 
    ========================================  ==========================================  ==================
    item                                      figure                                      run
    ========================================  ==========================================  ==================
-   setup at SS (``func``, ``mbist``)         -77.9 ps, ``u_return.return_data[40]``      top run 07
-                                             to ``u_slice_4/return_data[40]``, 72 of
-                                             17,022 endpoints
-   hold                                      -55.2 ps at FF in every mode                top run 07
-                                             (``u_engine.g_map[2].base[21]`` to
-                                             ``u_address.line_base[21]``, 15
-                                             endpoints), -0.2 ps at SS
-                                             (``lrb_in[478]``)
-   slew at SS                                23 pins over 320 ps, worst 508.5 ps at      top run 07
-                                             ``_12606_/A`` (18 pins at TT, 16 at FF)
-   clock pin slew at TT                      84.3 ps at ``u_engine.idle[1]``, 3 of       top run 07
-                                             7,451 clock pins over 60 ps
-   port register skew                        62.1 ps at SS against 47.2 ps,              top run 07
-                                             ``l1_req_addr[23]``, 45 of 1,937 port
-                                             registers
-   routing and DRC                           1,437 markers of the routing check and      top run 07
-                                             1,014 of the deck (corner-to-corner and
-                                             end-of-line spacing on M2 to M5), in the
-                                             spine, from the repair stage's routes
-   flat timing of both levels                setup -80.5 ps at SS and hold -55.2 ps      top run 07,
-                                             at FF, as in the top's sign-off; hold       slice run 06
-                                             through the slice pins 0.9 ps at FF
-                                             against a margin of 30 ps
+   hold through the slice pins, flat         8.7 ps at FF in every mode against 30 ps,   top run 13,
+   timing of both levels                     32.0 ps at SS                               slice run 06
    SRAM views                                ``fakeram7_64x256`` has a typical timing    all runs
                                              view only, carried with a 10% derate, and
                                              no layout, so figures that include it are
                                              estimates
    ========================================  ==========================================  ==================
 
-Removal in shift, the top's IR drop with the slices' current (1.61% on VDD
-and 1.63% on VSS against 1.9%), LVS, gate-level MBIST and scan and the
-crossings pass in top run 07.
+Flat timing links both levels' netlists with their own parasitics under
+the constraints that the top's sign-off applied, and meets setup and hold
+in every mode at SS and FF. Hold through the slice pins stays under the
+30 ps that DR-7 asks of the top: the paths end at the result FIFO's output
+registers, where the slices' ``result_data`` arrives through two gates that
+the FIFO's enable path shares, and a delay cell there costs more setup
+than that path has. The parent sees no such path, since every one of them
+lies inside the block.
 
-The setup misses are on the block return into the far slices. Their
-routed nets are about 90 ps slower than the placement and global-route
-estimates, and 40% of their wire runs on M2 and M3. The repair stage after
-routing resizes their drivers, but its route step routes those nets anew,
-and each round gave back most of what it read. The hold misses sit on
-registers about 200 um from their clock tree driver, which the repair
-stage's clock repair buffered. The routing and DRC markers came from the
-repair stage's route steps, whose own reports showed none, and their
-cause is not found. *tfu_top run 07* in ``runs/`` gives the figures of each
-step.
+The top's setup and hold margins at sign-off are small, setup +2.2 ps at
+SS and hold +3.9 ps at FF (top run 13). The slice is signed off on its
+own, with setup +1.7 ps at SS and hold +1.1 ps at FF in every mode (slice
+run 06).
 
-The slice is signed off on its own, with setup +1.7 ps at SS and hold
-+1.1 ps at FF in every mode (slice run 06).

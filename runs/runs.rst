@@ -86,6 +86,8 @@ measure the figure.
    top run 11           tfu_top    sign-off      -19.3       -174         -3.2       -         0      6,633.1
    top run 12 eco       tfu_top    ECO           +5.9        0            +1.3       -         0      -
    top run 12           tfu_top    sign-off      +5.9        0            +1.3       -         0      6,633.1
+   top run 13 eco       tfu_top    ECO           +2.2        0            +3.9       -         0      -
+   top run 13           tfu_top    sign-off      +2.2        0            +3.9       -         0      6,682.0
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -186,3 +188,9 @@ whose register's edge is over 200 ps.
 Top run 12 (record 12) adds threshold-voltage swaps, which keep every
 wire, at the end of the repair stage, and takes run 11's repaired layout
 through them.
+
+Top run 13 (record 13) repeats the repair stage on run 09's routed base
+layout with repeaters on long nets with one load ahead of its route of
+the whole top, ends it with the swaps, and is the first whose sign-off
+passes. Its sign-off row is that of the ``make signoff`` run of release
+1.1.

@@ -29,16 +29,16 @@ tfu_top,bench_peak_four_block_share,1
 tfu_top,bench_peak_lrb_toggle_rate,0.5
 tfu_top,bench_peak_return_busy_pct,100
 tfu_top,bench_peak_start_ns,5769.74
-tfu_top,cell_area_um2,6633.07
+tfu_top,cell_area_um2,6681.97
 tfu_top,core_area_um2,220955
 tfu_top,die_area_um2,223001
 tfu_top,excepted_endpoints,776
 tfu_top,exceptions,18
-tfu_top,hold_slack_ns,0.001254
+tfu_top,hold_slack_ns,0.003947
 tfu_top,max_delays_ns,0.943
 tfu_top,period_ns,0.943
-tfu_top,power_mw,237.152
-tfu_top,setup_slack_ns,0.005921
+tfu_top,power_mw,237.238
+tfu_top,setup_slack_ns,0.002205
 tfu_top,synth_cells,23962
 tfu_top,timed_endpoints,61681
-tfu_top,wire_length_um,870060
+tfu_top,wire_length_um,870352
