@@ -11,52 +11,51 @@ taps of a footprint across map edges, looks them up in a 16-entry tag array,
 decodes missing blocks and reads four copies of a decoded-block cache in
 `fakeram7_64x256` SRAMs.
 
-![routed top, run 11 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
+![routed top, run 13 after its repair stage: the eight slices as their abstracts, the spine between the rows](runs/tfu_top_routed.png)
 
-**DIKDIK-TFU is not signed off.** The slice (16 tag entries) is signed off:
-**SIGNOFF PASS** on 28 checks of `tfu_slice` (run 06 of the slice, signed
-off again on commit `9e55272` with the slice testbench, which catches the
-last two surviving mutants). The top's sign-off of run 12 ends **SIGNOFF
-OPEN** with 28 checks passed and one open: slew, 13 pins over 320 ps at SS
-(worst 385.6 ps) on long nets with one load, listed in `signoff/pending`
-with its cause. Run 12 is run 11's repaired layout with threshold-voltage
-swaps at the end of the repair stage, which keep every wire: setup is met
-in every mode and corner (+5.9 ps at SS; run 11: -19.3 ps) and hold too
-(+1.3 ps at FF; run 11: -3.2 ps). Routing, the deck's DRC, LVS, IR drop
-(1.09% and 1.20% against 1.9%), port register skew, clock pin slew,
-gate-level MBIST and scan, equivalence and the mutants pass. Flat timing
-now meets setup and hold but fails DR-7's 30 ps of hold through the slice
-pins (25.7 ps at SS, 9.2 ps at FF). `runs/tfu_top-12-signoff.rst` and the
-records before it give the runs. Release 1.0 (`doc/release.rst`) remains
-the layout of run 07, whose misses are listed there.
+**Both levels are signed off.** One `make signoff` from a fresh checkout
+of commit `6402bb5` gives **SIGNOFF PASS** for `tfu_slice` (16 tag
+entries, run 06 of the slice) and for `tfu_top` (run 13 of the top), with
+no sign-off check open; `signoff run --release` gives SIGNOFF PASS
+for both levels on the same build (release 1.1,
+`doc/release.rst`). Run 13 cuts long nets with one load by a repeater in
+the top's repair stage, ahead of its route of the whole top, and ends the
+stage with threshold-voltage swaps that keep every wire: setup +2.2 ps
+at SS, hold +3.9 ps at FF, no pin over the slew limit. Of the project's
+own checks, scan shift of both levels, the four-state check and the
+targets pass; flat timing meets setup and hold across both levels but not
+DR-7's 30 ps of hold through the slice pins (8.7 ps at FF), which stays
+open, under a key of the project's own in `signoff/pending` (added after
+the release runs, with its cause and the runs that tried it).
+`runs/tfu_top-13-signoff.rst` records the run and its `make signoff`
+steps; the records before it give the earlier runs.
 
 ## Targets and results
 
 The requirements' targets are listed below against what has been measured,
-with the run that measured each. Run 12 of the top is run 09's routed
+with the run that measured each. Run 13 of the top is run 09's routed
 layout (flow of commits `c047e96` to `8a75901`, placement on, synthesis
 and floorplan of run 07) taken through the repair stage of commit
-`856e33f` (run 11) and the threshold-voltage swaps of commit `c34924a`;
-its figures are those of the layout after the repair stage, which
-sign-off judges.
+`6402bb5`, whose swaps end it; its figures are those of the layout after
+the repair stage, from the `make signoff` run of release 1.1.
 
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
 | hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
-| | | top: setup +5.9 ps at SS, +64.7 ps at TT, +105.4 ps at FF (run 11: -19.3 ps at SS) | sign-off of `tfu_top` run 12 |
-| hold at FF | met | slice +1.1 ps; top +1.3 ps at FF, +11.5 ps at TT, +14.7 ps at SS (run 11: -3.2 ps at FF), removal met | as above |
-| port register skew | at most 47.2 ps | top 44.1 ps at SS | sign-off of `tfu_top` run 12 |
-| clock pin slew | at most 60 ps at TT (sign-off's limit) | top 45.3 ps | sign-off of `tfu_top` run 12 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 12 and of `tfu_slice`, `make check-targets` |
-| SLVT share | at most 35% of cells | slice 17.0%, top 8.5%, all levels 16.0% | `make check-targets` on top run 12 |
+| | | top: setup +2.2 ps at SS, +69.1 ps at TT, +106.6 ps at FF | sign-off of `tfu_top` run 13 |
+| hold at FF | met | slice +1.1 ps; top +3.9 ps at FF, +12.4 ps at TT, +17.6 ps at SS, removal met | as above |
+| port register skew | at most 47.2 ps | top 46.6 ps at SS | sign-off of `tfu_top` run 13 |
+| clock pin slew | at most 60 ps at TT (sign-off's limit) | top 46.4 ps | sign-off of `tfu_top` run 13 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 13 and of `tfu_slice`, `make check-targets` |
+| SLVT share | at most 35% of cells | slice 17.0%, top 8.4%, all levels 16.0% | `make check-targets` on top run 13 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 12 |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 13 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
 | scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 12 and slice run 06 |
-| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 12) |
-| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 12 |
+| MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 13) |
+| size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 13 |
 
 Figures from placement rest on parasitic estimates, and the SRAM has only a
 typical timing and power view, so figures that include it are estimates.
@@ -129,7 +128,13 @@ failing test. `TAG_ENTRIES` is 16, the accepted value nearest the
 
 `make signoff` builds both levels to GDS, each through its repair stage
 after routing (the top's is `make top-eco`), runs `signoff` on both and
-then the own scripts, and prints one line for each step. It ran end to
+then the own scripts side by side, and prints one line for each step. It
+ran end to end on commit `6402bb5` for run 13 (release 1.1), in a fresh
+clone with `JOBS=12` and a build folder that linked the slice's build and
+run 13's top build: every stage was up to date, both levels gave SIGNOFF
+PASS (27 and 28 checks; the lock reads N/A in a clone without the lock
+files), and of the own checks flat timing failed, on DR-7's 30 ps of hold
+through the slice pins at FF (8.7 ps); 1 h 40 min in all. Before that it ran end to
 end on commit `cbfd4b7` for run 07: it rewrote the slice's views (the
 slice's layout was up to date), signed off the slice again (SIGNOFF PASS,
 28 checks), rebuilt the top from its global route on (2 h 56 min, with
@@ -171,14 +176,18 @@ sign-off once the sign-off's extraction was written. Run 12 ran `make
 top-eco` on a copy of run 11's build folder, which found the repair round
 up to date and ran only the threshold-voltage swaps, the reports and the
 GDS (20 minutes), then the top's sign-off (47 minutes), and after it flat
-timing, scan shift, the four-state check and the targets.
+timing, scan shift, the four-state check and the targets. Run 13 ran
+`make top-eco` in a build folder of its own (the repair round 2 h 13 min,
+its route of the whole top 1 h 55 min on 12 threads beside run 12's
+checks), and its swaps, reports and GDS once more after a change to the
+swaps (15 minutes); `make signoff` then judged it.
 
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level into `build/handoff`, with `MANIFEST.csv` giving each file's size,
 sha256, commit and origin. It takes the slice's ECO variant and the top's
 variant `TOP_VARIANT` (default `eco`), and stops when a layout is missing
 or is not the one that its level's sign-off run judged. On the slice of
-run 06 and the top of run 07 it wrote 30 files in 151 s.
+run 06 and the top of run 13 it wrote 30 files in 183 s (release 1.1).
 
 LVS `wells` at the top failed on run 05 because the top placed the RVT tap
 master and the slices carry the LVT one, while the item takes as taps only
