@@ -27,7 +27,7 @@ the stage's slew repair reads. The stage's first session therefore (commit
   out up to 1.6 times their edge on run 09's layout.
 
 The swaps of run 12 end the stage, with two changes that this run's
-first pass called for (commit ``56d93a5``, section 3).
+first pass called for (commit ``56d93a5``, section 2).
 
 2. Repair stage
 ===============
