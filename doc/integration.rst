@@ -350,23 +350,29 @@ from the sign-off's per-pin voltages and prints the figures above.
 
 Both resets assert asynchronously and release through a two-flop synchroniser
 in their own domain. They may be asserted in any order and at any time,
-alone or together, and each must stay low for its minimum length with both
-clocks running, as listed below from *DIKDIK-TFU interface*, section 6. The
-specification derives the length from the synchronisers and the reset
-register to the slices in its section 7.2.
+alone or together, and each must stay low for its minimum length, as listed
+below from *DIKDIK-TFU interface*, section 6. A reset lasts at least 20 ns,
+four ``pclk`` cycles and 21 ``clk`` cycles, counted with both clocks
+running. The specification derives the length from the synchronisers and
+the reset register to the slices in its section 7.2. Either clock may run
+slower than its rated period, and may stop while its domain is idle.
+``pclk`` may also stay stopped while ``presetn`` is held low.
 
 .. table:: Resets
 
    ========  ==========  ==============================================  ==============================================
    reset     minimum     clears                                          while it is low
    ========  ==========  ==============================================  ==============================================
-   rst_n     20 ns       every core register (requests, results, cached  ``req_ready``, ``res_valid`` and
-                         blocks, credits, descriptors, MBIST status,     ``l1_req_valid`` are 0, ``l1_credit`` and
-                         DROPPED) and the register crossing              returns are ignored, and an APB access to a
-                                                                         core register ends with ``apb_pslverr``
-   presetn   20 ns       the APB interface, its pending access and the   an access waits with ``apb_pready`` at 0, and
-                         register crossing                               a descriptor write not yet applied is
-                                                                         cancelled
+   rst_n     20 ns,      every core register (requests, results, cached  ``req_ready``, ``res_valid`` and
+             4 ``pclk``  blocks, credits, descriptors, MBIST status,     ``l1_req_valid`` are 0, ``l1_credit`` and
+             and 21      DROPPED) and the register crossing              returns are ignored, and an APB access to a
+             ``clk``                                                     core register ends with ``apb_pslverr``
+             cycles
+   presetn   20 ns,      the APB interface, its pending access and the   an access waits with ``apb_pready`` at 0, and
+             4 ``pclk``  register crossing                               a descriptor write not yet applied is
+             and 21                                                      cancelled
+             ``clk``
+             cycles
    ========  ==========  ==============================================  ==============================================
 
 The load-return bus has no reset and keeps its two-cycle latency through both
@@ -425,7 +431,8 @@ repair stage (78 passed, 0 failed) and slice run 06 (8 passed, 0 failed), in the
 ---------
 
 A March C- controller in the top tests all 32 SRAMs in parallel over APB, in
-1,280 operations a run. A run is used as listed below.
+1,280 operations a run. A run keeps MBIST_BUSY at 1 for 1,288 ``clk``
+cycles, and is used as listed below.
 
 .. table:: MBIST run over APB
 
@@ -449,10 +456,11 @@ simulation of top run 13 after its repair stage.
 ==================
 
 ``lrb_out`` equals ``lrb_in`` as sampled two rising edges of ``clk`` earlier,
-in every mode and through both resets. Its two stages are placed in the
-spine, the first about 100 um from the west edge and the second about 100 um
-from the east edge, and the bus keeps 500 ps outside the block at each end
-(section 4).
+when ``scan_en`` was 0 at both edges, through both resets. While ``scan_en``
+is 1 the two stages shift as part of chains 32 to 35. The stages are placed
+in the spine, the first about 100 um from the west edge and the second about
+100 um from the east edge, and the bus keeps 500 ps outside the block at
+each end (section 4).
 
 9. Known limits
 ===============

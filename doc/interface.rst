@@ -82,11 +82,10 @@ The unit takes one request per cycle while every footprint hits the
 decoded-block cache and ``res_ready`` is 1. A lone hit is taken as result 11
 cycles after its request is taken (request at edge 0, ``res_valid`` set at
 edge 10, result taken at edge 11 with ``res_ready`` high). In a sustained
-stream with ``res_ready`` high, each slice's sample buffer keeps one sample
-and each hit takes 12 cycles. The bound is 12 cycles. A result that waits
-behind results held by ``res_ready`` is delayed by the cycles in which
-``res_ready`` refused an offered result, and without those cycles a hit
-takes at most 11 cycles after a stall.
+stream with ``res_ready`` high a hit takes 11 or 12 cycles. A result that
+waits behind results held by ``res_ready`` is delayed by the edges at which
+``res_ready`` refused an offered result since the port last had no result
+to offer, and without those edges every hit meets the bound of 12 cycles.
 
 2.2 Sample
 ----------
@@ -273,17 +272,20 @@ is stored as 0. TYPE 0 is octahedral and 1 is dual-paraboloid. Bits that the
 table does not list read 0.
 
 MBIST_DONE is set when a test run ends and cleared when one starts.
-MBIST_BUSY is 1 while it runs. MBIST_FAILED is the OR of the FAIL bits, which
-are cleared when a run starts.
+MBIST_BUSY is 1 while it runs. A run keeps MBIST_BUSY at 1 for 1,288 ``clk``
+cycles. MBIST_FAILED is the OR of the FAIL bits, which are cleared when a
+run starts.
 
 5.2 Descriptor writes and MBIST start
 -------------------------------------
 
 A write to a BASE or CONFIG register, or a write of 1 to MBIST_START, first
-quiesces the unit. ``req_ready`` falls at most 16 ``clk`` cycles after the
-setup phase of the access, whatever the traffic, and is held at 0 from that
-request boundary until
-every request taken before it has left the slices and no block fetch is
+quiesces the unit. Whatever the traffic, ``req_ready`` falls at most 16
+``clk`` cycles after the ``pclk`` edge that samples the setup phase of the
+access (``apb_psel`` 1, ``apb_penable`` 0), or, for an access that starts
+while the APB domain is in reset, after the third ``pclk`` edge at which
+``presetn`` is sampled high. It is held at 0 from that request boundary
+until every request taken before it has left the slices and no block fetch is
 outstanding. Results of those requests may still wait at ``res_data``:
 below the slices the unit holds 11 results (8 in each lane's result FIFO,
 the lane's result register and the two registers of the result port). With
@@ -292,24 +294,33 @@ requests outstanding, and with more it waits until results are taken. The
 new value is then applied, every cached block is invalidated, and only then
 does the APB access complete. Requests taken before the quiesce are filtered
 with the old descriptors, and requests taken after it with the new ones.
-Requests are taken again at once after a descriptor write, and after MBIST
-when the run ends. A write of 1 to MBIST_START while a run is busy completes
-without effect.
+``req_ready`` is 1 again at the latest at the first ``clk`` edge after a
+descriptor write's access completes, and one ``clk`` edge after MBIST_DONE
+is set at the end of a run. A write of 1 to MBIST_START while a run is busy
+completes without effect. A start that meets the end of a run either starts
+a new run or has no effect, and a read of STATUS after it completes tells
+which.
 
 6. Clocks and resets
 ====================
 
 ``core_clk`` and ``apb_clk`` are asynchronous to each other. Both resets are
-asynchronous to both clocks.
+asynchronous to both clocks. Either clock may run slower than its rated
+period, and may stop while its domain is idle. ``pclk`` may also stay
+stopped while ``presetn`` is held low. A reset lasts at least 20 ns, four
+``pclk`` cycles and 21 ``clk`` cycles, counted with both clocks running.
 
 .. table:: Resets
 
    ========  ===================  ==========================================================
    reset     minimum low time     what it clears
    ========  ===================  ==========================================================
-   rst_n     20 ns                every core register: requests, results, cached blocks,
-                                  credits, descriptors, MBIST status, DROPPED
-   presetn   20 ns                the APB interface and its pending access
+   rst_n     20 ns, 4 ``pclk``    every core register: requests, results, cached blocks,
+             and 21 ``clk``       credits, descriptors, MBIST status, DROPPED
+             cycles
+   presetn   20 ns, 4 ``pclk``    the APB interface and its pending access
+             and 21 ``clk``
+             cycles
    ========  ===================  ==========================================================
 
 Either reset also clears the register crossing between the two domains in both
@@ -322,11 +333,17 @@ core domain is in reset:
   effect, and so does an access that was waiting for the core when the reset
   came.
 
+An access that starts after ``rst_n`` rises completes normally. One whose
+setup phase is sampled at the last ``pclk`` edge before ``rst_n`` rises may
+complete either way.
+
 An APB access that starts while the APB domain is still in reset waits with
 ``apb_pready`` at 0 until the domain leaves reset, and then completes
 normally. A presetn pulse during a descriptor write that has not been applied
 cancels the write. The core then resumes taking requests with the old
-descriptor.
+descriptor. A cancelled write has no effect, on the cached blocks too. A
+write that was applied before the pulse reached the core stays applied,
+although its access does not complete.
 
 The load-return bus is not reset.
 
@@ -334,7 +351,8 @@ The load-return bus is not reset.
 ==================
 
 ``lrb_out`` equals ``lrb_in`` as sampled two rising edges of ``clk`` earlier,
-in every mode and through both resets.
+when ``scan_en`` was 0 at both edges, through both resets. While ``scan_en``
+is 1 the two stages shift as part of chains 32 to 35.
 
 8. Test modes
 =============

@@ -75,7 +75,9 @@ order of priority.
                               empty, no fill write
    4     F2 to head           every tap has a slot, result credit free, F2 not going to
                               read, head empty or going to read in this cycle
-   5     allocation           a tap misses, reservation free, victim exists
+   5     allocation           key of the lowest missing tap registered in the cycle before
+                              (a tap missed, reservation free), victim exists, so one key
+                              is allocated every second cycle
    6     block taken          buffer not empty, last take four or more cycles back
    7     return kept          slot pending and its block not yet arrived
    ====  ===================  ================================================================
@@ -83,6 +85,9 @@ order of priority.
 The SRAM address of a footprint going to read is latched at the end of its
 lookup cycle, and its texels are registered one cycle later. The model
 requires that no fill writes a slot of that footprint in either cycle.
+
+Decision 5 is that of the RTL, which registers no miss in a cycle in which
+it allocates. The model allocates in the cycle of the miss (section 6).
 
 3. Rules decided by the model
 =============================
@@ -242,6 +247,8 @@ The models leave the following out:
   a fair schedule;
 - the pipeline model has no reset, no L1 credits and no top queue, and the L1
   may return a block in any cycle after its allocation;
+- the register between a miss and its allocation: the RTL allocates one
+  cycle later, and at most every second cycle;
 - liveness is checked as Rumur's "from every state a good state can be
   reached", so a starved footprint under an unfair L1 is not found;
 - APB, descriptor writes, quiesce, MBIST and the block address are left out,

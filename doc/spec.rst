@@ -186,9 +186,10 @@ which stays in F2 until it may move. Each tap of the footprint in F2 is
 compared with every entry. A tap that matches a pending or valid entry has a
 slot. A tap that matches none misses.
 
-- While a tap misses, one missing key is allocated per cycle, if a victim and
-  a return buffer reservation are free. Duplicate keys among the taps make
-  one allocation. The footprint stays in F2.
+- While a tap misses and a return buffer reservation is free, the key of the
+  lowest missing tap is registered, and it is allocated in the next cycle if
+  a victim is free, so one key is allocated every second cycle. Duplicate
+  keys among the taps make one allocation. The footprint stays in F2.
 - When every tap has a slot and a result credit is free, the footprint leaves
   F2. If the head is empty, every slot is valid and no fill writes the SRAMs
   in that cycle, it goes straight to the SRAM read. Otherwise it becomes the
@@ -222,11 +223,13 @@ decodes one row of four texels per cycle. Each pair of rows is written as one
 the tag stage's read in that cycle. The entry becomes valid after its second
 word is written.
 
-The least round trip from an allocation to the first write of its block is
-several cycles (fetch register, top fetch queue and arbiter, L1, return
-registers, buffer, decoder), which exceeds the two cycles from a lookup to
-its SRAM read. A footprint that has passed the tag stage has therefore read
-its texels before any fill can overwrite them.
+The slice takes a block's ``return_valid`` at the earliest seven edges after
+the top takes its ``fetch_valid``. The round trip from an allocation to the
+first write of its block, through the fetch register, the top's fetch queue
+and arbiter, the L1, the return registers, the buffer and the decoder,
+therefore exceeds the two cycles from a lookup to its SRAM read. A
+footprint that has passed the tag stage has read its texels before any fill
+can overwrite them.
 
 3.4 Invalidate
 --------------
@@ -333,7 +336,9 @@ domain's reset synchronised into it (asynchronous assertion, synchronous
 release). A reset of either domain alone therefore leaves both sides idle. An
 access waiting on the APB side completes with ``apb_pslverr`` when the core's
 reset reaches it. A descriptor write that has not been applied when the
-crossing is reset is cancelled.
+crossing is reset is cancelled. A cancelled write has no effect, on the
+cached blocks too. A write that was applied before a ``presetn`` pulse
+reached the core stays applied, although its access does not complete.
 
 6.4 Quiesce
 -----------
@@ -359,7 +364,7 @@ the table below.
    ==================  ========================================  ============
    slice               LEF outline at 16 tag entries             102.2 x 203.6 um
    edge strips         every side                                10 um
-   channels            between slice columns, origins on 0.432   9.88 um
+   channels            between slice columns, origins on 0.432   9.69 um
                        um so that slice pins stay on track
    spine               512 load-return wires on M4 and M6,       60 um
                        block return, broadcasts, two power
@@ -414,9 +419,10 @@ synchronised reset is bypassed by a mux, so that the reset pin controls the
 domain during scan. The slices get a registered, synchronous ``rst_n`` from
 the top.
 
-The minimum low time of 20 ns covers four ``pclk`` cycles and 21 ``clk``
-cycles: the two-flop synchroniser of either domain, the reset register to the
-slices, and the other domain's synchroniser of the crossing reset.
+A reset lasts at least 20 ns, four ``pclk`` cycles and 21 ``clk`` cycles,
+counted with both clocks running. The cycles cover the two-flop synchroniser
+of either domain, the reset register to the slices, and the other domain's
+synchroniser of the crossing reset.
 
 7.3 Modes
 ---------
@@ -493,8 +499,9 @@ down(r1,w0), up(r0) over the 64 words, once with a solid background (0 for
 "0"), 1,280 operations in all. The controller broadcasts the operation, the
 address and the background code. Each slice registers them at its edge,
 expands the background to 256 bits, compares the read data of each SRAM one
-cycle after the read, and keeps a sticky fail bit for each SRAM. Requests
-are refused while MBIST runs.
+cycle after the read, and keeps a sticky fail bit for each SRAM, which
+``bist_clear`` and the slice reset clear. Requests are refused while MBIST
+runs.
 
 9. Scan and clock gating
 ========================

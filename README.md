@@ -42,7 +42,7 @@ the repair stage, from the `make signoff` run of release 1.1.
 | target | required | measured | run |
 |---|---|---|---|
 | hit throughput | 8 footprints per cycle | 8.0 | testbench `test=workload` |
-| hit latency | at most 12 cycles | 11 alone, 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
+| hit latency | at most 12 cycles | 11 alone, 11 or 12 sustained, at most 11 after a stall less the cycles refused | testbench `test=misses`, `test=workload` |
 | core clock at SS, 5% OCV, every mode | 943 ps | slice: setup +1.7 ps, hold +1.1 ps (SS, TT, FF) | sign-off of `tfu_slice`, `runs/tfu_slice-06-signoff.rst` |
 | | | top: setup +2.2 ps at SS, +69.1 ps at TT, +106.6 ps at FF | sign-off of `tfu_top` run 13 |
 | hold at FF | met | slice +1.1 ps; top +3.9 ps at FF, +12.4 ps at TT, +17.6 ps at SS, removal met | as above |
@@ -51,7 +51,7 @@ the repair stage, from the `make signoff` run of release 1.1.
 | static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 13 and of `tfu_slice`, `make check-targets` |
 | SLVT share | at most 35% of cells | slice 17.0%, top 8.4%, all levels 16.0% | `make check-targets` on top run 13 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.88 um channels | `make check-targets` on top run 13 |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.69 um channels | `make check-targets` on top run 13 |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
 | scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed) | `scripts/scan_shift.sh` on top run 12 and slice run 06 |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 13) |
