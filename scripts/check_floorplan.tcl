@@ -63,6 +63,11 @@ proc fail {name detail} {
   puts "FAIL $name: $detail"
 }
 
+# a figure with no target, neither passed nor failed
+proc figure {name detail} {
+  puts "FIGURE $name: $detail"
+}
+
 proc finish {} {
   global failures
   if {$failures} {
@@ -176,7 +181,7 @@ if {[dict exists $target utilization_pct]} {
     fail utilization $detail
   }
 } else {
-  pass utilization [format "%.1f%% of the core (no target at this level)" $utilization]
+  figure utilization [format "%.1f%% of the core (no target at this level)" $utilization]
 }
 
 # ============================================================================

@@ -65,41 +65,70 @@ def run(command, log, timeout=1200, env=None):
 # Floorplan targets
 # ============================================================================
 
-# Items of the CI floorplan check that stand for requirement targets.
+# Items that the floorplan check must give for each level. Its figures have
+# no target, so they are printed and not counted.
 FLOORPLAN_ITEMS = {
-    "slice": {"outline": "slice aspect 1:2", "utilization": "slice start utilization 53%",
-              "pins": "slice pins on the spine edge", "routing_layers": "slice routing M1 to M6",
-              "taps": "slice well taps within 25 um"},
-    "top": {"outline": "top near square", "macro_orientation": "channels at most 10 um",
-            "pins": "top pin edges", "routing_layers": "top routing M1 to M7, M8 and M9 power only",
-            "taps": "top well taps within 25 um"},
+    "slice": ["outline", "utilization", "macros", "macro_legality", "macro_orientation", "keepout",
+              "pins", "routing_layers", "taps", "scan_chains"],
+    "top": ["outline", "macros", "macro_legality", "macro_orientation", "keepout", "pins",
+            "routing_layers", "taps", "scan_chains"],
 }
+FLOORPLAN_FIGURES = {"slice": [], "top": ["utilization"]}
+
+
+def figure(name, detail):
+    print(f"FIGURE {name}: {detail}")
+
+
+def floorplan_result(level, kind, status, text, log):
+    """Every item of one floorplan check, its summary line and its exit status."""
+    items = FLOORPLAN_ITEMS[kind]
+    if status is None:
+        for item in items:
+            report(False, f"{level} {item}", text)
+        return
+    seen = set()
+    failures = 0
+    summary = None
+    for line in text.splitlines():
+        if not line.startswith(("PASS", "FAIL", "FIGURE", "check_floorplan")):
+            continue
+        match = re.fullmatch(r"(PASS|FAIL|FIGURE) (\w+): (.*)", line)
+        if match:
+            result, item, detail = match.groups()
+            if item in seen:
+                report(False, f"{level} {item}", f"given twice by check_floorplan, log in {log}")
+            elif result == "FIGURE":
+                figure(f"{level} {item}", detail)
+            else:
+                failures += result == "FAIL"
+                report(result == "PASS", f"{level} {item}", detail)
+            seen.add(item)
+        elif re.fullmatch(r"check_floorplan: (all passed|\d+ failed)", line) and summary is None:
+            summary = line
+        else:
+            report(False, f"{level} floorplan", f"unparsed line '{line}', log in {log}")
+    for item in items + FLOORPLAN_FIGURES[kind]:
+        if item not in seen:
+            report(False, f"{level} {item}", f"check_floorplan gave no '{item}' line, log in {log}")
+    expected = "check_floorplan: all passed" if failures == 0 else f"check_floorplan: {failures} failed"
+    if status != 0 or summary != expected:
+        report(False, f"{level} floorplan",
+               f"check_floorplan exited {status} with '{summary or 'no summary line'}', log in {log}")
 
 
 def floorplan(level, settings):
     # The floorplan is fixed at placement, so the placed database is read at
     # every stage of the flow.
     odb = ROOT / settings["results"] / "3_place.odb"
-    items = FLOORPLAN_ITEMS[settings["floorplan"]]
+    log = WORK / f"{level}_floorplan.log"
     if not odb.exists():
-        for name in items.values():
-            report(False, name, f"{odb.relative_to(ROOT)} not found")
+        floorplan_result(level, settings["floorplan"], None, f"{odb.relative_to(ROOT)} not found", log)
         return
-    status, text = run(["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"],
-                       WORK / f"{level}_floorplan.log",
+    status, text = run(["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"], log,
                        env={"CHECK_LEVEL": settings["floorplan"], "CHECK_ODB": str(odb),
                             "CHECK_CONFIG": str(ROOT / settings["config"])})
-    if status is None:
-        for name in items.values():
-            report(False, name, text)
-        return
-    lines = {match[1]: match[0] for match in re.finditer(r"^(?:PASS|FAIL) (\w+): .*$", text, re.M)}
-    for item, name in items.items():
-        line = lines.get(item)
-        if line is None:
-            report(False, name, f"check_floorplan gave no '{item}' line, log in {WORK / (level + '_floorplan.log')}")
-        else:
-            report(line.startswith("PASS"), name, line.split(": ", 1)[1])
+    floorplan_result(level, settings["floorplan"], status, text, log)
 
 
 # ============================================================================
@@ -212,7 +241,7 @@ def measure(level, settings):
         if not figures:
             report(False, f"{level} clock tree", f"no latency report, log in {WORK / (level + '_measure.log')}")
         for clock, (low, high, skew) in figures.items():
-            report(True, f"{level} clock {clock}",
+            figure(f"{level} clock {clock}",
                    f"insertion {low:.1f} to {high:.1f} ps, skew {skew:.1f} ps at SS in {stage}"
                    f" ({parasitics[1] if parasitics else 'parasitics unknown'})")
     return cells, slvt
@@ -292,7 +321,15 @@ def main():
     ir_sum()
 
 
+# A saved floorplan log and its exit status are judged alone with
+# --floorplan-log LEVEL STATUS LOG.
 if __name__ == "__main__":
-    main()
+    if sys.argv[1:2] == ["--floorplan-log"] and len(sys.argv) == 5:
+        level, status, log = sys.argv[2:]
+        floorplan_result(level, LEVELS[level]["floorplan"], int(status), Path(log).read_text(), log)
+    elif len(sys.argv) > 1:
+        sys.exit(f"usage: {sys.argv[0]} [--floorplan-log LEVEL STATUS LOG]")
+    else:
+        main()
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed or not passed else 0)

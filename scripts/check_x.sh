@@ -22,7 +22,12 @@ done
 # ----------------------------------------------------------------------------
 
 # A file given on the command line replaces the RTL file of the same name.
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/tfu_top.json"))["files"]))')
+if ! listing=$(python3 -c 'import json; print("\n".join(json.load(open("designs/tfu_top.json"))["files"]))'); then
+  echo "check_x: no RTL file list from designs/tfu_top.json"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+mapfile -t files <<< "$listing"
 for replacement in "$@"; do
   found=0
   for i in "${!files[@]}"; do

@@ -82,14 +82,26 @@ if {[info exists ::env(FLAT_MODE)]} {
     } else {
       set net [get_nets -quiet -of_objects [get_pins $name]]
     }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    # A net inside a slice holds none of the loads outside it, so the leaf
+    # loads are read across the hierarchy.
+    set loads [sta::net_load_pins $net]
     if {[llength $loads]} {
       lappend unannotated $name
     } else {
       incr unloaded
     }
   }
-  puts "FLAT UNANNOTATED [llength $unannotated] loaded, $unloaded without loads: [lrange $unannotated 0 4]"
+
+  # The result line is left out unless the names read add up to the
+  # report's own counts, so a name in another format is not lost.
+  set counted 0
+  set totals [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers\.$} $annotation]
+  foreach {- count} $totals {
+    incr counted $count
+  }
+  if {[llength $totals] == 4 && $counted == [llength $unannotated] + $unloaded} {
+    puts "FLAT UNANNOTATED [llength $unannotated] loaded, $unloaded without loads: [lrange $unannotated 0 4]"
+  }
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
@@ -260,7 +272,7 @@ foreach mode $modes {
 
     # every net of both levels must carry parasitics
     if {![regexp -line {^FLAT UNANNOTATED (\d+) loaded, (\d+) without loads: (.*)$} $text -> unannotated unloaded names]} {
-      fail "$mode $corner: no parasitic annotation report, log in $log"
+      fail "$mode $corner: no parasitic annotation report, or names in it not read, log in $log"
     } elseif {$unannotated > 0} {
       fail "$mode $corner: $unannotated loaded drivers without parasitics (first $names), log in $log"
     } elseif {$unloaded > 0} {

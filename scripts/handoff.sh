@@ -139,7 +139,11 @@ if [ ! -s "$out/tfu_top/tfu_top.lef" ]; then
   rm -rf "$out"
   exit 1
 fi
-cat "$out"/tfu_top/tfu_top_insertion_{slow,typical,fast}.txt > "$out/tfu_top/tfu_top_insertion.txt"
+if ! cat "$out"/tfu_top/tfu_top_insertion_{slow,typical,fast}.txt > "$out/tfu_top/tfu_top_insertion.txt"; then
+  echo "handoff: a top clock insertion is missing, see $logs/top_abstract_*.log"
+  rm -rf "$out"
+  exit 1
+fi
 rm "$out"/tfu_top/tfu_top_insertion_*.txt
 
 # ============================================================================
@@ -187,8 +191,11 @@ done
 # Manifest
 # ============================================================================
 
-commit=$(git rev-parse HEAD)
-changes=$(git status --porcelain | wc -l)
+if ! commit=$(git rev-parse HEAD) || ! changes=$(git status --porcelain | wc -l); then
+  echo "handoff: no commit or tree state from git"
+  rm -rf "$out"
+  exit 1
+fi
 dirty=no
 [ "$changes" -gt 0 ] && dirty="yes ($changes files)"
 

@@ -338,7 +338,9 @@ module scan_shift_tb;
     if (index >= 0) begin
       expected = pattern[chain][index] ^ inverted[chain];
       checked[chain]++;
-      if (scan_out[chain] !== expected) begin
+      // An unknown pattern bit (patterns.mem unread or short) would match an
+      // unknown scan_out, so it counts as an error.
+      if ($isunknown(expected) || scan_out[chain] !== expected) begin
         errors[chain]++;
         if (first[chain] < 0)
           first[chain] = cycle;

@@ -15,7 +15,7 @@ passed=0
 failed=0
 
 mkdir -p $logs
-rm -f $logs/*.log $logs/summary.txt
+rm -f $logs/*.log $logs/summary.txt $logs/started.txt
 
 # A step's output goes to its own log. On a failure the last line of that
 # log is printed as the reason.
@@ -26,6 +26,7 @@ step() {
   local start=$SECONDS
   local result=PASS
   local reason=
+  echo "$name" >> $logs/started.txt
   "$@" > "$log" 2>&1
   local status=$?
   if [ "$status" -ne 0 ]; then
@@ -120,7 +121,13 @@ step check-targets    make check-targets &
 wait
 
 # Steps in the background count in their own shell, so the totals are read
-# from the summary.
+# from the summary. A step whose shell was killed left no line there and
+# counts as failed.
+for name in $(cat $logs/started.txt); do
+  if ! grep -Eq "^(PASS|FAIL)  $name " $logs/summary.txt; then
+    printf '%-4s  %-18s no result\n' FAIL "$name" | tee -a $logs/summary.txt
+  fi
+done
 passed=$(grep -c '^PASS' $logs/summary.txt)
 failed=$(grep -c '^FAIL' $logs/summary.txt)
 echo "$passed passed, $failed failed" | tee -a $logs/summary.txt

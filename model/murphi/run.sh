@@ -32,7 +32,7 @@ failed=0
 check() {
   local name=$1 model=$here/$2 deadlock=$3 expect=$4 flag=${5:-}
   local source=$out/$name.m log=$out/$name.log
-  local status=0 result states jobs=$threads
+  local status=0 result states trace jobs=$threads
 
   cp "$model" "$source"
   if [[ -n $flag ]]; then
@@ -69,7 +69,10 @@ check() {
     if [[ $status -eq 0 ]] && grep -q "No error found" "$log"; then
       result="pass"
     else
-      result="FAIL ($(grep -m 1 -A 2 'error trace for' "$log" | tail -n 1 | sed 's/^\s*//'), see $log)"
+      # Under set -e a trace search that finds nothing would end the script
+      # here, with no FAIL line and no count.
+      trace=$(grep -m 1 -A 2 'error trace for' "$log" | tail -n 1 | sed 's/^\s*//') || trace="no error trace"
+      result="FAIL ($trace, see $log)"
     fi
   else
     if [[ $status -ne 0 ]] && grep -A 2 'error trace for' "$log" | grep -qF "\"$expect\""; then
