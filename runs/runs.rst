@@ -88,6 +88,9 @@ measure the figure.
    top run 12           tfu_top    sign-off      +5.9        0            +1.3       -         0      6,633.1
    top run 13 eco       tfu_top    ECO           +2.2        0            +3.9       -         0      -
    top run 13           tfu_top    sign-off      +2.2        0            +3.9       -         0      6,682.0
+   slice run 15         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
+   top run 15           tfu_top    placement     -144.3      -8,328       -          -         -      -
+   top run 15           tfu_top    clock tree    -157.8      -            -0.3       -         -      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -194,3 +197,8 @@ layout with repeaters on long nets with one load ahead of its route of
 the whole top, ends it with the swaps, and is the first whose sign-off
 passes. Its sign-off row is that of the ``make signoff`` run of release
 1.1.
+
+Run 15 (record 15) rebuilds release 1.1 by one ``make signoff`` from an
+empty build folder. Its rows stop where the record does, before the top's
+detailed route ended, and its placed top passes every item of the
+floorplan and scan targets.
