@@ -91,6 +91,7 @@ measure the figure.
    slice run 15         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
    top run 15           tfu_top    placement     -144.3      -8,328       -          -         -      -
    top run 15           tfu_top    clock tree    -157.8      -            -0.3       -         -      -
+   top run 15           tfu_top    global route  +6.1        -            -13.7      0         -      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were

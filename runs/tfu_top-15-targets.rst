@@ -24,7 +24,7 @@ release's figures again:
    SIGNOFF PASS tfu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.001707 hold_slack_ns=0.001081 cell_area_um2=5245.8 power_mw=26.107
 
-The top's placement and clock tree give run 09's figures, whose routed
+The top's placement, clock tree and global route give run 09's figures, whose routed
 base layout the repair stage of release 1.1 (run 13) started from:
 
 .. table:: Top stages against release 1.1's base layout
@@ -35,6 +35,8 @@ base layout the repair stage of release 1.1 (run 13) started from:
    placement     WNS -144.3 ps, TNS -8,328   WNS -144.3 ps, TNS -8,328
    clock tree    WNS -157.8 ps, hold -0.3    WNS -157.8 ps, hold -0.3,
                                              6,937 hold buffers
+   global route  WNS +6.1 ps, hold -13.7     WNS +6.1 ps, hold -13.7,
+                                             824 hold buffers, overflow 0
    ============  ==========================  ==========================
 
 The top's detailed route and repair stage had not ended when this record
