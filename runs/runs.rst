@@ -92,6 +92,7 @@ measure the figure.
    top run 15           tfu_top    placement     -144.3      -8,328       -          -         -      -
    top run 15           tfu_top    clock tree    -157.8      -            -0.3       -         -      -
    top run 15           tfu_top    global route  +6.1        -            -13.7      0         -      -
+   top run 15           tfu_top    route         -39.9       -            -          -         0      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -200,6 +201,7 @@ passes. Its sign-off row is that of the ``make signoff`` run of release
 1.1.
 
 Run 15 (record 15) rebuilds release 1.1 by one ``make signoff`` from an
-empty build folder. Its rows stop where the record does, before the top's
-detailed route ended, and its placed top passes every item of the
-floorplan and scan targets.
+empty build folder. Its rows stop where the record does, in the top's
+repair stage: its routed base layout gives run 09's figures (the route
+row is the repair stage's first read, as for run 09), and its placed and
+routed top pass every item of the floorplan and scan targets.

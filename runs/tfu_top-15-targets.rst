@@ -39,9 +39,32 @@ base layout the repair stage of release 1.1 (run 13) started from:
                                              824 hold buffers, overflow 0
    ============  ==========================  ==========================
 
-The top's detailed route and repair stage had not ended when this record
-was written, so the repair stage, the top's sign-off and the own checks of
-this run are not in it.
+The session that started the run ended in the top's detailed route. In
+the next session the same build folder was taken up by ``make signoff
+JOBS=12`` from a checkout of commit ``183c526``, whose commits after
+``108073f`` change no input of the flow's stages. The slice's stages were
+found up to date, its sign-off gave the same verdict and figures, and the
+top resumed at detailed routing:
+
+.. code-block:: text
+
+   PASS  slice-build           0 min  build/signoff_run/slice-build.log
+   PASS  signoff-slice        36 min  build/signoff_run/signoff-slice.log
+   SIGNOFF PASS tfu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The detailed route ran 3 h 47 min on 12 threads (run 09: 1 h 19 min; the
+slice's sign-off ran beside it for its first 36 min) and ended with 0
+violations and 865,039 um of wire, run 09's figure. The repair stage's
+first read of the routed base layout also gives run 09's figures:
+
+.. code-block:: text
+
+   ECO before         func  slow setup   -39.9 ps (20)  hold   -13.6 ps (51)
+   l1_ret_channel_buffer_122/A           320.00  514.70 -194.70 (VIOLATED)
+
+The repair stage had run for about 1 h 40 min when this record was
+written, short of its route of the whole top, so its result, the top's
+sign-off and the own checks of this run are not in it.
 
 2. Floorplan and scan targets
 =============================
@@ -110,11 +133,82 @@ mended script gives ``6 passed, 4 failed`` and the old one gave
 failed on its inputs and the mended script on every item (``0 passed, 12
 failed``).
 
-4. Not run
+4. Latest database
+==================
+
+The floorplan check read each level's placed database at every stage, so
+the cells that the clock tree, the repairs and the ECO stage add (the
+top's 30,866 cells at placement are 40,306 in its routed base layout)
+were held to no keep-out, tap or chain item, and ``make check-targets`` on
+a final layout would have judged its placement. ``scripts/check_targets.py``
+now gives the floorplan check the level's latest database, as it already
+did for the SLVT share (the ECO variant's final layout, else the base
+flow's last stage). ``scripts/check_floorplan.tcl`` takes a routed database:
+its routing-layer item reads the layer of every signal wire and via there
+(on a placed database it had failed on any routed net), and the slice's
+utilization leaves filler and decap cells out. On run 15's databases, the
+slice's final layout and the top's routed base layout (``5_route.odb``,
+since the top's ECO variant had not written its final layout), every item
+passes:
+
+.. code-block:: text
+
+   tfu_slice floorplan: build/flow_slice/results/asap7/tfu_slice/eco/6_final.odb
+   PASS tfu_slice outline: core 101.142 x 202.500 um, height/width 2.002 (target 2.00)
+   PASS tfu_slice utilization: 56.4% of the core in cells, taps and macros, fill left out (sized at 53%, window 52 to 63%)
+   PASS tfu_slice macros: 4 instances of fakeram7_64x256
+   PASS tfu_slice macro_legality: 4 macros fixed inside the core, on grid, apart
+   PASS tfu_slice macro_orientation: pin edges face a 34.64 um channel, SRAMs in the north half
+   PASS tfu_slice keepout: no cell within 3.0 x 2.0 um of a macro
+   PASS tfu_slice pins: 349 signal pins on their edges
+   PASS tfu_slice routing_layers: signals and supply pins up to M6 (42659 routed signal nets, highest M6)
+   PASS tfu_slice taps: 41619 cells, each within 25 um of a tap in its row or a row beside it (worst 12.5 um, _35647_)
+   PASS tfu_slice scan_chains: 4 chains, lengths 835 835 835 836, one clock each, every flop on a chain
+   PASS tfu_slice SLVT share: 7093 of 41620 cells (17.0%, at most 35%) in 6_final.odb
+   FIGURE tfu_slice clock core_clk: insertion 224.6 to 409.5 ps, skew 184.9 ps at SS in 6_final.odb (extracted)
+   tfu_top floorplan: build/flow_top/results/asap7/tfu_top/base/5_route.odb
+   PASS tfu_top outline: core 455.652 x 484.920 um, height/width 1.064 (target 1.00)
+   FIGURE tfu_top utilization: 78.3% of the core (no target at this level)
+   PASS tfu_top macros: 8 instances of tfu_slice
+   PASS tfu_top macro_legality: 8 macros fixed inside the core, on grid, apart
+   PASS tfu_top macro_orientation: slices 0 to 3 north R0, 4 to 7 south MX, channels within 10.0 um
+   PASS tfu_top keepout: no cell within 2 x 2 um of a macro
+   PASS tfu_top pins: 2072 signal pins on their edges
+   PASS tfu_top routing_layers: signals and supply pins up to M7 (41569 routed signal nets, highest M7)
+   PASS tfu_top taps: 40306 cells, each within 25 um of a tap in its row or a row beside it (worst 12.5 um, _13146_)
+   PASS tfu_top scan_chains: 37 chains, lengths 1840 1840 1840 1840 79, one clock each, every flop on a chain
+   PASS tfu_top SLVT share: 3880 of 40326 cells (9.6%, at most 35%) in 5_route.odb
+   FIGURE tfu_top clock apb_clk: insertion 211.3 to 270.4 ps, skew 59.1 ps at SS in 5_route.odb (placement estimate)
+   FIGURE tfu_top clock core_clk: insertion 643.3 to 939.9 ps, skew 296.6 ps at SS in 5_route.odb (placement estimate)
+   PASS all levels SLVT share: 60624 of 373286 cells (16.2%, at most 35%), slice counted 8 times
+   FAIL IR sum: /var/cache/dikdik-wt15/build/signoff/tfu_top/report.json not found
+   22 passed, 1 failed
+
+On the slice's placed database, which holds no filler, the changed script
+reads 53.7% of utilization. The IR sum still fails for want of the top's
+sign-off.
+
+``tests/cases/bad_routed_slice.tcl`` writes the slice's final layout with
+a signal wire on M7 and a buffer moved into an SRAM's keep-out. The
+changed check exits 1 on it, and ``check_targets.py --floorplan-log``
+fails on each fault and on the exit status:
+
+.. code-block:: text
+
+   FAIL tfu_slice keepout: 1 cells in a macro keep-out, first place8369 by u_cache.u_sram_0.u_ram
+   FAIL tfu_slice routing_layers: bad_m7_net is routed on level 7
+   FAIL tfu_slice taps: 1 of 41619 cells farther than 25 um from a tap in their row or a row beside it, worst place8369 at inf um
+   FAIL tfu_slice floorplan: check_floorplan exited 1 with 'check_floorplan: 3 failed', log in /tmp/bad_routed.log
+   7 passed, 4 failed
+
+Before the change, ``make check-targets`` read the slice's placed database
+and did not see either fault.
+
+5. Not run
 ==========
 
-- The top's repair stage, sign-off and own checks of run 15, and
-  ``make check-targets`` on its final layout.
+- The top's repair stage to its end, sign-off and own checks of run 15,
+  and ``make check-targets`` on the top's final layout.
 - The other mended own scripts (flat timing, scan shift, ``make
   signoff``'s summary, hand-off) on a full build. Each was seen to fail on
   a small bad input built for it, outside the layout flow.

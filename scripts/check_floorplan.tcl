@@ -1,9 +1,11 @@
 # ============================================================================
-# check_floorplan.tcl : floorplan and scan targets of a placed level
+# check_floorplan.tcl : floorplan and scan targets of a placed or routed level
 # ============================================================================
 
-# Run as CHECK_LEVEL=slice|top CHECK_ODB=placed.odb CHECK_CONFIG=config.mk
+# Run as CHECK_LEVEL=slice|top CHECK_ODB=level.odb CHECK_CONFIG=config.mk
 # openroad -exit -no_init scripts/check_floorplan.tcl
+# CHECK_ODB is any database from placement on: the cells that the clock tree,
+# the repairs and an ECO add are held to the keep-outs, taps and chains too.
 
 # ============================================================================
 # Targets
@@ -140,6 +142,11 @@ set core [$block getCoreArea]
 # Outline and utilization
 # ============================================================================
 
+# Filler and decap cells fill a routed level's rows and count as no logic.
+proc physical_only {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]}]
+}
+
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect [expr {$core_height / $core_width}]
@@ -161,6 +168,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[physical_only $master]} {
+    continue
   } elseif {[$master isCore] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -171,7 +180,7 @@ if {[dict exists $target utilization_pct]} {
   set wanted [dict get $target utilization_pct]
   set setting [setting SLICE_UTILIZATION]
   set high [expr {$wanted + [dict get $target utilization_growth]}]
-  set detail [format "%.1f%% of the core with taps and placement buffers (sized at %s%%, window %d to %d%%)" \
+  set detail [format "%.1f%% of the core in cells, taps and macros, fill left out (sized at %s%%, window %d to %d%%)" \
     $utilization $setting [expr {$wanted - 1}] $high]
   if {$setting ne $wanted} {
     fail utilization "flow sizes the core at '$setting'%, target $wanted%"
@@ -472,13 +481,27 @@ if {[setting MAX_ROUTING_LAYER] ne $max_name} {
 if {[$block getMaxRoutingLayer] != $max_level} {
   lappend problems "the database routes signals up to level [$block getMaxRoutingLayer], target $max_level"
 }
-# Routed wires are the sign-off's routing check, so only a placed database
-# is taken here.
+# On a routed database every signal wire and via is read for its layer.
+set routed 0
+set highest 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    lappend problems "[$net getName] is routed: give the placed database"
-    break
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
   }
+  incr routed
+  set net_highest 0
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      set net_highest [expr {max($net_highest, [$layer getRoutingLevel])}]
+    }
+  }
+  if {$net_highest > $max_level} {
+    lappend problems "[$net getName] is routed on level $net_highest"
+  }
+  set highest [expr {max($highest, $net_highest)}]
 }
 if {$level eq "slice"} {
   # the slice's supply pins are its straps on the top layer
@@ -502,7 +525,8 @@ if {$level eq "slice"} {
 if {[llength $problems]} {
   fail routing_layers [join [lrange $problems 0 4] "; "]
 } else {
-  pass routing_layers "signals and supply pins up to $max_name"
+  set wires [expr {$routed ? "$routed routed signal nets, highest [[$tech findRoutingLayer $highest] getName]" : "no signal net routed"}]
+  pass routing_layers "signals and supply pins up to $max_name ($wires)"
 }
 
 # ============================================================================

@@ -117,14 +117,31 @@ def floorplan_result(level, kind, status, text, log):
                f"check_floorplan exited {status} with '{summary or 'no summary line'}', log in {log}")
 
 
+def latest(settings):
+    """The level's latest database: its ECO variant's final layout, else the
+    base flow's last stage. A later stage older than the placed database is
+    left from an earlier run."""
+    results = ROOT / settings["results"]
+    placed = results / "3_place.odb"
+    floor = placed.stat().st_mtime if placed.exists() else 0
+    folders = {name: results for name in STAGES}
+    folders["6_final.odb"] = ROOT / settings.get("final", settings["results"])
+    for name in STAGES:
+        path = folders[name] / name
+        if path.exists() and path.stat().st_mtime >= floor:
+            return name, path
+    return None, None
+
+
 def floorplan(level, settings):
-    # The floorplan is fixed at placement, so the placed database is read at
-    # every stage of the flow.
-    odb = ROOT / settings["results"] / "3_place.odb"
+    # The latest database is read, so that the cells that the clock tree, the
+    # repairs and the ECO add are held to the keep-outs, taps and chains.
+    stage, odb = latest(settings)
     log = WORK / f"{level}_floorplan.log"
-    if not odb.exists():
-        floorplan_result(level, settings["floorplan"], None, f"{odb.relative_to(ROOT)} not found", log)
+    if odb is None:
+        floorplan_result(level, settings["floorplan"], None, f"no database in {settings['results']}", log)
         return
+    print(f"{level} floorplan: {odb.relative_to(ROOT) if odb.is_relative_to(ROOT) else odb}")
     status, text = run(["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"], log,
                        env={"CHECK_LEVEL": settings["floorplan"], "CHECK_ODB": str(odb),
                             "CHECK_CONFIG": str(ROOT / settings["config"])})
@@ -200,16 +217,7 @@ def clock_figures(text):
 
 
 def measure(level, settings):
-    results = ROOT / settings["results"]
-
-    # A later stage older than the placed database is left from an earlier run.
-    placed = results / "3_place.odb"
-    floor = placed.stat().st_mtime if placed.exists() else 0
-    # The last stage of each level is its ECO variant.
-    folders = {name: results for name in STAGES}
-    folders["6_final.odb"] = ROOT / settings.get("final", settings["results"])
-    stage = next((name for name in STAGES
-                  if (folders[name] / name).exists() and (folders[name] / name).stat().st_mtime >= floor), None)
+    stage, odb = latest(settings)
     if stage is None:
         report(False, f"{level} cells", f"no database in {settings['results']}")
         return None
@@ -221,7 +229,7 @@ def measure(level, settings):
     script = WORK / "measure.tcl"
     script.write_text(MEASURE)
     status, text = run(["openroad", "-exit", "-no_init", str(script)], WORK / f"{level}_measure.log",
-                       env={"TARGET_ODB": str(folders[stage] / stage), "TARGET_TREE": "1" if tree else "0",
+                       env={"TARGET_ODB": str(odb), "TARGET_TREE": "1" if tree else "0",
                             "TARGET_SDC": settings["sdc"], "TARGET_LIBS": " ".join(libraries),
                             "TARGET_SPEF": str(spef) if stage == "6_final.odb" and spef.exists() else ""})
     counts = re.search(r"^TARGET cells (\d+) slvt (\d+)$", text or "", re.M)

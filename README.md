@@ -91,7 +91,7 @@ Each ends with `N passed, N failed` and fails on any missing input.
 |---|---|---|
 | `make scan-shift LEVEL=tfu_slice` or `tfu_top` | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of the level's netlist |
 | `make flat-timing` | `scripts/flat_timing.tcl` | setup and hold of both levels linked flat, each slice with its own parasitics, under the constraints that the top's sign-off applied, and 30 ps of hold through the slice pins |
-| `make check-targets` | `scripts/check_targets.py` | every item of `scripts/check_floorplan.tcl` on the placed database of each level (outline, slice utilization, macro count, legality, orientation and keep-outs, pin edges, routing layers, well taps, scan chains with one clock each), which fails on a missing item, an unparsed line or a non-zero exit; SLVT share of each level and of all levels; IR sum of both levels. Top utilization and each clock's insertion delay and skew are printed as figures and not counted |
+| `make check-targets` | `scripts/check_targets.py` | every item of `scripts/check_floorplan.tcl` on the latest database of each level, the final layout once the ECO stage has written it (outline, slice utilization, macro count, legality, orientation and keep-outs, pin edges, routing layers, signal wires on a routed database, well taps, scan chains with one clock each), which fails on a missing item, an unparsed line or a non-zero exit; SLVT share of each level and of all levels; IR sum of both levels. Top utilization and each clock's insertion delay and skew are printed as figures and not counted |
 | `make check-x` | `scripts/check_x.sh` | no control output unknown after reset (Icarus, four-state) |
 
 CI runs `.ci/run`, which installs from Debian's packages whatever `make ci`
