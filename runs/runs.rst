@@ -93,6 +93,12 @@ measure the figure.
    top run 15           tfu_top    clock tree    -157.8      -            -0.3       -         -      -
    top run 15           tfu_top    global route  +6.1        -            -13.7      0         -      -
    top run 15           tfu_top    route         -39.9       -            -          -         0      -
+   slice run 16         tfu_slice  sign-off      +1.7        0            +1.1       -         0      5,245.8
+   top run 16           tfu_top    placement     -144.3      -8,328       -          -         -      -
+   top run 16           tfu_top    clock tree    -157.8      -            -0.3       -         -      -
+   top run 16           tfu_top    global route  +6.1        -            -13.7      0         -      -
+   top run 16           tfu_top    route         -39.9       -            -          -         0      -
+   top run 16 eco       tfu_top    ECO           +2.2        0            +3.9       -         0      -
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -205,3 +211,8 @@ empty build folder. Its rows stop where the record does, in the top's
 repair stage: its routed base layout gives run 09's figures (the route
 row is the repair stage's first read, as for run 09), and its placed and
 routed top pass every item of the floorplan and scan targets.
+
+Run 16 (record 16) starts that rebuild again from an empty build folder,
+after run 15's was lost. Its rows give the figures of runs 09 and 13,
+and stop where the record does, at the top's sign-off; its final layouts
+pass every floorplan and scan-chain item of the targets.

@@ -51,9 +51,9 @@ the repair stage, from the `make signoff` run of release 1.1.
 | static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 13 and of `tfu_slice`, `make check-targets` |
 | SLVT share | at most 35% of cells | slice 17.0%, top 8.4%, all levels 16.0% | `make check-targets` on top run 13 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
-| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.69 um channels, slices fixed on the grid with no cell in their keep-outs | `make check-targets` on the placement of top run 15, release 1.1 rebuilt (`runs/tfu_top-15-targets.rst`) |
+| top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.69 um channels, slices fixed on the grid with no cell in their keep-outs | `make check-targets` on the final layout of top run 16, release 1.1 rebuilt (`runs/tfu_top-16-targets.rst`) |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed); each chain on one clock and every scan flop on a chain | `scripts/scan_shift.sh` on top run 12 and slice run 06; `make check-targets` on the placements of run 15 |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed); each chain on one clock and every scan flop on a chain | `scripts/scan_shift.sh` on top run 12 and slice run 06; `make check-targets` on the final layouts of run 16 |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 13) |
 | size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 13 |
 
