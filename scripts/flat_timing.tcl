@@ -82,9 +82,16 @@ if {[info exists ::env(FLAT_MODE)]} {
     } else {
       set net [get_nets -quiet -of_objects [get_pins $name]]
     }
+    # A driver pin on no net (a clock tree's dummy load) has no loads. The
+    # net query gives such a pin an empty or NULL handle, and the load
+    # search crashes the session on it, so that search is not made.
     # A net inside a slice holds none of the loads outside it, so the leaf
     # loads are read across the hierarchy.
-    set loads [sta::net_load_pins $net]
+    if {$net eq "" || $net eq "NULL"} {
+      set loads {}
+    } else {
+      set loads [sta::net_load_pins $net]
+    }
     if {[llength $loads]} {
       lappend unannotated $name
     } else {
