@@ -99,6 +99,7 @@ measure the figure.
    top run 16           tfu_top    global route  +6.1        -            -13.7      0         -      -
    top run 16           tfu_top    route         -39.9       -            -          -         0      -
    top run 16 eco       tfu_top    ECO           +2.2        0            +3.9       -         0      -
+   top run 16           tfu_top    sign-off      +2.2        0            +3.9       -         0      6,682.0
    ===================  =========  ============  ==========  ===========  =========  ========  =====  ==========
 
 The slice's first three placement runs and the top's runs 1, 4 and 5 were
@@ -213,6 +214,7 @@ row is the repair stage's first read, as for run 09), and its placed and
 routed top pass every item of the floorplan and scan targets.
 
 Run 16 (record 16) starts that rebuild again from an empty build folder,
-after run 15's was lost. Its rows give the figures of runs 09 and 13,
-and stop where the record does, at the top's sign-off; its final layouts
-pass every floorplan and scan-chain item of the targets.
+after run 15's was lost. Its rows give the figures of runs 09 and 13: both
+levels sign off with release 1.1's figures, its final layouts pass every
+item of the targets (24 passed, IR sum 1.36% and 1.46%), and flat timing
+misses only the boundary hold margin (8.7 ps at FF), as run 13 does.

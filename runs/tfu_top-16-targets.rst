@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. tfu_top-16-targets.rst : top run 16, release 1.1 rebuilt, targets judged
+.. tfu_top-16-targets.rst : top run 16, release 1.1 rebuilt, targets and sign-off
 .. ===========================================================================
 
-==========================================================================
-tfu_top run 16: release 1.1 rebuilt, floorplan targets on the final layout
-==========================================================================
+=============================================================================
+tfu_top run 16: release 1.1 rebuilt, targets on the final layout, sign-off
+=============================================================================
 
 1. Run
 ======
@@ -139,14 +139,147 @@ keep-outs and taps; no change to the layout follows from them. The SLVT
 share is run 13's figure (8.4% of the top's cells, 16.0% over all
 levels).
 
-4. Not run
-==========
+4. Sign-off and make signoff
+============================
 
-At the time of this record the top's sign-off of run 16 was running, so:
+The first ``make signoff`` of run 16 ended with the session that ran it,
+during the top's sign-off. Its build folder was kept, and ``make signoff
+JOBS=12`` was started again at 21:55 from a checkout of ``4e69e32``
+linked to it (that commit changes run records only). Every stage of both
+levels was up to date, so only the sign-offs and the own checks ran:
 
-- ``make check-targets`` has not run as a step of ``make signoff`` on
-  this run, and the IR sum has not been judged on it; release 1.1's IR
-  sum (1.36% on VDD, 1.46% on VSS) stands in run 13's record.
-- The top's sign-off, scan shift, four-state check and flat timing of
-  this run have not ended, nor has the mended flat timing script run on
-  a full build.
+.. code-block:: text
+
+   PASS  slice-build           0 min  build/signoff_run/slice-build.log
+   PASS  top-build             0 min  build/signoff_run/top-build.log
+   PASS  signoff-slice        19 min  build/signoff_run/signoff-slice.log
+   PASS  scan-shift-slice      0 min  build/signoff_run/scan-shift-slice.log
+   PASS  signoff-top          36 min  build/signoff_run/signoff-top.log
+   PASS  check-x               0 min  build/signoff_run/check-x.log
+   PASS  check-targets         1 min  build/signoff_run/check-targets.log
+   FAIL  flat-timing           7 min  build/signoff_run/flat-timing.log
+   PASS  scan-shift-top       35 min  build/signoff_run/scan-shift-top.log
+   8 passed, 1 failed
+
+Both levels sign off with release 1.1's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tfu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   tfu_top: cell_area_um2=6682 wire_length_um=8.7035e+05 power_mw=237.24 period_ns=0.943 setup_slack_ns=0.002205 hold_slack_ns=0.003947
+
+The figures that the sign-off wrote to ``runs/signoff.csv`` equal the
+committed ones (the checkout showed no change after the run). The lock
+reads N/A because the checkout holds no lock files.
+
+``make check-targets``, as a step of the run, read the final layouts and
+the top's sign-off report and passed every item. Its floorplan, scan and
+SLVT lines are those of section 3; the IR sum lines are:
+
+.. code-block:: text
+
+   PASS IR sum VDD: slice 0.27% + top 1.09% = 1.36% at the workload's power, at most 2.4% (1.70% of 3% at 1.25 times)
+   PASS IR sum VSS: slice 0.26% + top 1.20% = 1.46% at the workload's power, at most 2.4% (1.83% of 3% at 1.25 times)
+   24 passed, 0 failed
+
+The four-state check passed 7 of 7, scan shift of the slice 8 of 8 and
+of the top 78 of 78 (37 chains).
+
+5. Flat timing: a crash in the mended script
+============================================
+
+Flat timing failed every session of this run: ``session failed or left
+no result``, 0 passed, 6 failed, each session's log ending after the
+parasitic annotation report and the kernel log giving a segmentation
+fault in ``sta``. This was the first run on a full build of the script
+as mended in commit ``62eca0e`` (the parasitic item's load search). The report
+lists 2,483 drivers without parasitics, most of them the clock tree's
+dummy loads (``clkload*/Y``) in the top and in each slice, whose output is
+on no net; the net query returns a NULL handle for such a pin, and the
+load search crashed the session on it. The check failed, as it must on
+a crash, and its mend (commit ``c83034e``) counts a pin with an empty or
+NULL net as a driver without loads.
+
+The mended script on run 16's build, run alone at 23:05:
+
+.. code-block:: text
+
+   note: func SS: 2483 drivers have no load and no parasitics
+   PASS func  SS setup WNS      1.7 ps TNS        0.0 ps, hold WNS    15.9 ps TNS       0.0 ps, boundary hold 32.0 ps
+   note: func FF: 2483 drivers have no load and no parasitics
+   PASS func  FF setup WNS    106.6 ps TNS        0.0 ps, hold WNS     1.1 ps TNS       0.0 ps, boundary hold 8.7 ps
+   FAIL func  FF boundary hold 8.7 ps, under the 30 ps margin
+   note: shift SS: 2483 drivers have no load and no parasitics
+   PASS shift SS setup WNS    713.5 ps TNS        0.0 ps, hold WNS    15.9 ps TNS       0.0 ps, boundary hold 32.0 ps
+   note: shift FF: 2483 drivers have no load and no parasitics
+   PASS shift FF setup WNS    825.7 ps TNS        0.0 ps, hold WNS     1.1 ps TNS       0.0 ps, boundary hold 8.7 ps
+   FAIL shift FF boundary hold 8.7 ps, under the 30 ps margin
+   note: mbist SS: 2483 drivers have no load and no parasitics
+   PASS mbist SS setup WNS      1.7 ps TNS        0.0 ps, hold WNS    15.9 ps TNS       0.0 ps, boundary hold 32.0 ps
+   note: mbist FF: 2483 drivers have no load and no parasitics
+   PASS mbist FF setup WNS    106.6 ps TNS        0.0 ps, hold WNS     1.1 ps TNS       0.0 ps, boundary hold 8.7 ps
+   FAIL mbist FF boundary hold 8.7 ps, under the 30 ps margin
+   6 passed, 3 failed
+
+These are run 13's figures: setup and hold are met flat in every mode and corner, and only
+DR-7's 30 ps of hold through the slice pins at FF is missed, the row that
+stands in ``signoff/pending``.
+
+Seen to fail: ``tests/cases/bad_slice_spef.py`` writes the slice's SS
+SPEF without the D_NET section of ``result_data[0]``. The mended script
+at func SS with that SPEF (``FLAT_SLICE_SPEF``) fails the parasitic item:
+
+.. code-block:: text
+
+   FAIL func SS: 8 loaded drivers without parasitics (first u_slice_0/output293/Y u_slice_1/output293/Y u_slice_2/output293/Y u_slice_3/output293/Y u_slice_4/output293/Y), log in /var/cache/dikdik-run16/bad/flat/func_SS.log
+   PASS func  SS setup WNS      1.7 ps TNS        0.0 ps, hold WNS    15.9 ps TNS       0.0 ps, boundary hold 21.2 ps
+   FAIL func  SS boundary hold 21.2 ps, under the 30 ps margin
+   1 passed, 2 failed
+
+Without the net's wire the boundary hold at SS also falls, to 21.2 ps.
+
+6. make signoff of the mended script
+====================================
+
+``make signoff JOBS=12`` was then run again at 00:01 from a checkout of
+``c83034e`` linked to the same build folder. Every stage was up to date;
+it took 1 h 33 min:
+
+.. code-block:: text
+
+   PASS  slice-build           0 min  build/signoff_run/slice-build.log
+   PASS  top-build             0 min  build/signoff_run/top-build.log
+   PASS  signoff-slice        19 min  build/signoff_run/signoff-slice.log
+   PASS  scan-shift-slice      1 min  build/signoff_run/scan-shift-slice.log
+   PASS  signoff-top          37 min  build/signoff_run/signoff-top.log
+   PASS  check-x               0 min  build/signoff_run/check-x.log
+   PASS  check-targets         1 min  build/signoff_run/check-targets.log
+   FAIL  flat-timing          20 min  build/signoff_run/flat-timing.log
+   PASS  scan-shift-top       33 min  build/signoff_run/scan-shift-top.log
+   8 passed, 1 failed
+
+   SIGNOFF PASS tfu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tfu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``make check-targets`` gave 24 passed, 0 failed, with the lines of
+sections 3 and 4; scan shift of the top 78 passed, of the slice 8
+passed; the four-state check 7 passed. Flat timing ran all six sessions
+and gave the figures of section 5 (6 passed, 3 failed), so its one miss
+is the boundary hold margin of the pending row. This is run 13's step
+summary.
+
+7. Open
+=======
+
+- Hold through the slice pins in flat timing at FF, 8.7 ps against DR-7's
+  30 ps, stands as before in ``signoff/pending``; this rebuild gives the
+  same figure.
+- Rebuilding from an empty build folder took 5 h 21 min to the top's
+  final layout on this machine, and the whole of ``make signoff`` did not
+  fit in one session: its stages ran in the first invocation, and the
+  sign-offs and own checks in those of sections 4 and 6, each finding
+  every stage up to date.
+- One ``make signoff`` from an empty build folder therefore takes about
+  7 h 10 min on this machine: the stages' 5 h 37 min in the first
+  invocation and the 1 h 33 min of section 6.

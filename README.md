@@ -28,7 +28,11 @@ DR-7's 30 ps of hold through the slice pins (8.7 ps at FF), which stays
 open, under a key of the project's own in `signoff/pending` (added after
 the release runs, with its cause and the runs that tried it).
 `runs/tfu_top-13-signoff.rst` records the run and its `make signoff`
-steps; the records before it give the earlier runs.
+steps; the records before it give the earlier runs. Run 16 rebuilt
+release 1.1 from an empty build folder and gives the same figures and
+verdicts: SIGNOFF PASS at both levels, `make check-targets` 24 passed on
+the final layouts, and the same one miss in flat timing
+(`runs/tfu_top-16-targets.rst`).
 
 ## Targets and results
 
@@ -48,12 +52,12 @@ the repair stage, from the `make signoff` run of release 1.1.
 | hold at FF | met | slice +1.1 ps; top +3.9 ps at FF, +12.4 ps at TT, +17.6 ps at SS, removal met | as above |
 | port register skew | at most 47.2 ps | top 46.6 ps at SS | sign-off of `tfu_top` run 13 |
 | clock pin slew | at most 60 ps at TT (sign-off's limit) | top 46.4 ps | sign-off of `tfu_top` run 13 |
-| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 13 and of `tfu_slice`, `make check-targets` |
-| SLVT share | at most 35% of cells | slice 17.0%, top 8.4%, all levels 16.0% | `make check-targets` on top run 13 |
+| static IR drop per rail at 1.25 x peak | 3% (top 1.9%, slice 0.5%) | top 1.09% (VDD), 1.20% (VSS) with the slices' current (run 09: 1.91%, 1.95%); slice 0.27%; sum 1.36% and 1.46% | sign-off of `tfu_top` run 13 and of `tfu_slice`, `make check-targets`; the same on run 16 |
+| SLVT share | at most 35% of cells | slice 17.0%, top 8.4%, all levels 16.0% | `make check-targets` on top runs 13 and 16 |
 | slice shape | 1:2, 53% start | core 101.1 x 202.5 um (2.00), 56.4% routed | sign-off of `tfu_slice` |
 | top floorplan | near square, channels at most 10 um, outline at most 223,500 um2 | 457.8 x 487.1 um die, 223,000 um2, 9.69 um channels, slices fixed on the grid with no cell in their keep-outs | `make check-targets` on the final layout of top run 16, release 1.1 rebuilt (`runs/tfu_top-16-targets.rst`) |
 | routing layers | slice M1 to M6 | M2 to M6 used | sign-off of `tfu_slice` |
-| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed); each chain on one clock and every scan flop on a chain | `scripts/scan_shift.sh` on top run 12 and slice run 06; `make check-targets` on the final layouts of run 16 |
+| scan | full scan | slice 4 chains, top 37 chains, every chain shifted on the routed netlists of both levels (top 78 passed, slice 8 passed); each chain on one clock and every scan flop on a chain | `scripts/scan_shift.sh` in the `make signoff` of run 16 (before it, top run 12 and slice run 06); `make check-targets` on the final layouts of run 16 |
 | MBIST | all 32 SRAMs over APB | pass and a planted fault, on the RTL and on the netlists of both levels | testbench `test=mbist`, sign-off gatesim of both levels (top run 13) |
 | size | slice about 26,000 cells, top about 14,000 (estimates) | slice 35,739 synthesised, 41,620 routed; top 23,962 synthesised | sign-off of `tfu_slice` and `tfu_top` run 13 |
 
@@ -134,7 +138,14 @@ clone with `JOBS=12` and a build folder that linked the slice's build and
 run 13's top build: every stage was up to date, both levels gave SIGNOFF
 PASS (27 and 28 checks; the lock reads N/A in a clone without the lock
 files), and of the own checks flat timing failed, on DR-7's 30 ps of hold
-through the slice pins at FF (8.7 ps); 1 h 40 min in all. Before that it ran end to
+through the slice pins at FF (8.7 ps); 1 h 40 min in all. For run 16 it
+rebuilt release 1.1 from an empty build folder: `make signoff JOBS=12` of
+commit `5d29428` built both levels (slice 65 min, top 4 h 16 min) and
+stopped when its session ended, during the top's sign-off; run again on the same
+build folder, which found every stage up to date, it gave on commit
+`c83034e` SIGNOFF PASS for both levels (27 and 28 checks), the targets 24
+passed, scan shift and the four-state check passed, and flat timing the
+same miss (1 h 33 min). Before that it ran end to
 end on commit `cbfd4b7` for run 07: it rewrote the slice's views (the
 slice's layout was up to date), signed off the slice again (SIGNOFF PASS,
 28 checks), rebuilt the top from its global route on (2 h 56 min, with
